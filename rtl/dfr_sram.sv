@@ -1,0 +1,45 @@
+// Wrapper of one 2048x64 single-port SRAM bank with its BIST port
+module dfr_sram
+  import dfr_pkg::*;
+(
+  input  logic                   clk,
+
+  // Functional port
+  input  logic                   men,
+  input  logic                   wen,
+  input  logic                   ren,
+  input  logic [BANK_ADDR_W-1:0] addr,
+  input  logic [WORD_W-1:0]      din,
+  output logic [WORD_W-1:0]      dout,
+
+  // BIST port
+  input  logic                   bist_en,
+  input  logic                   bist_men,
+  input  logic                   bist_wen,
+  input  logic                   bist_ren,
+  input  logic [BANK_ADDR_W-1:0] bist_addr,
+  input  logic [WORD_W-1:0]      bist_din
+);
+
+  // Full-word writes only, so both bit masks are tied high
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({WORD_W{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({WORD_W{1'b1}})
+  );
+
+endmodule

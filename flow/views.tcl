@@ -1,0 +1,11 @@
+# Abstract and timing view of a level at one corner, for the level above
+
+set ::abstract_views 1
+source [file join $::env(FLOW_DIR) open.tcl]
+
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_TOP) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -14,10 +14,7 @@ module dfr_carrier
   input  logic                 reg_req,
   input  logic                 reg_we,
   input  logic [5:0]           reg_addr,
-  // No register is wider than 18 bits, so the upper write data is not used
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]          reg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [REG_DATA_W-1:0] reg_wdata,
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata,
 
@@ -75,7 +72,7 @@ module dfr_carrier
   logic              req_q;
   logic              we_q;
   logic [5:0]        addr_q;
-  logic [17:0]       wdata_q;
+  logic [REG_DATA_W-1:0] wdata_q;
   logic              dsc_ack_q;
   logic              dsc_taken_q;
   logic              quiesce_q;
@@ -99,7 +96,7 @@ module dfr_carrier
       req_q       <= reg_req;
       we_q        <= reg_we;
       addr_q      <= reg_addr;
-      wdata_q     <= reg_wdata[17:0];
+      wdata_q     <= reg_wdata;
       dsc_ack_q   <= dsc_ack;
       dsc_taken_q <= dsc_taken;
       quiesce_q   <= bist_quiesce;
@@ -128,10 +125,7 @@ module dfr_carrier
   logic        ev_drop_bist;
   logic        ev_frame_ok;
 
-  // LAST_FRAME shows only the frame's mode and its SNR
-  /* verilator lint_off UNUSEDSIGNAL */
   frame_info_t last_info;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SOF detection
   logic             trk_next_valid;
@@ -359,10 +353,7 @@ module dfr_carrier
     .in_frame        (in_frame),
     .free_slots      (free_slots),
     .quiesced        (quiesce_q & bist_idle),
-    .last_modcod     (last_info.modcod),
-    .last_short      (last_info.short_frame),
-    .last_pilots     (last_info.pilots),
-    .last_snr        (last_info.snr),
+    .last_info       (last_info),
     .ev_frame_ok     (ev_frame_ok),
     .ev_dummy        (ev_dummy),
     .ev_unsupported  (ev_unsupported),

@@ -14,7 +14,7 @@ module dfr_carrier_regs
   input  logic        req,
   input  logic        we,
   input  logic [5:0]  addr,
-  input  logic [17:0] wdata,
+  input  logic [REG_DATA_W-1:0] wdata,
   output logic [31:0] rdata,
 
   // Status
@@ -22,10 +22,7 @@ module dfr_carrier_regs
   input  logic        in_frame,
   input  logic [5:0]  free_slots,
   input  logic        quiesced,
-  input  logic [4:0]  last_modcod,
-  input  logic        last_short,
-  input  logic        last_pilots,
-  input  logic [15:0] last_snr,
+  input  frame_info_t last_info,
 
   // Events
   input  logic        ev_frame_ok,
@@ -57,6 +54,7 @@ module dfr_carrier_regs
   localparam logic [5:0] ADDR_STATUS       = 6'h08;
   localparam logic [5:0] ADDR_LAST_FRAME   = 6'h09;
   localparam logic [5:0] ADDR_COUNTER_BASE = 6'h0A;
+  localparam logic [5:0] ADDR_LAST_SIZE    = 6'h12;
 
   localparam int COUNTERS = 8;
 
@@ -244,7 +242,8 @@ module dfr_carrier_regs
       ADDR_GOLD_SEED_A: rdata = {14'b0, reg_seed_a};
       ADDR_GOLD_SEED_B: rdata = {14'b0, reg_seed_b};
       ADDR_STATUS:      rdata = {23'b0, quiesced, free_slots, in_frame, tracking};
-      ADDR_LAST_FRAME:  rdata = {last_snr, 9'b0, last_pilots, last_short, last_modcod};
+      ADDR_LAST_FRAME:  rdata = {last_info.snr, last_info.seq, 1'b0, last_info.pilots, last_info.short_frame, last_info.modcod};
+      ADDR_LAST_SIZE:   rdata = {8'b0, last_info.gain, 3'b0, last_info.words};
       default: begin
         if (addr >= ADDR_COUNTER_BASE && addr < ADDR_COUNTER_BASE + 6'(COUNTERS)) begin
           rdata = {16'b0, counters[3'(addr - ADDR_COUNTER_BASE)]};

@@ -15,6 +15,9 @@ package dfr_pkg;
   localparam int SLOT_WORDS  = 256;
   localparam int WCOUNT_W    = 13;   // words in a frame, at most 6480
 
+  // Register write data: the widest register field (the Gold seeds) has 18 bits
+  localparam int REG_DATA_W  = 18;
+
   // Carriers and decoder ports
   localparam int CARRIERS    = 4;
   localparam int PORTS       = 3;

@@ -19,7 +19,8 @@ module dfr_reset_sync (
     end
   end
 
-  // Scan modes take the reset straight from its port
-  assign rst_out_n = scan_mode ? rst_in_n : sync_n;
+  // Scan modes take the reset straight from its port. An OR rather than a multiplexer keeps the
+  // output high while scan_mode changes with both inputs high.
+  assign rst_out_n = sync_n | (scan_mode & rst_in_n);
 
 endmodule

@@ -20,6 +20,10 @@ LAYER_RC := $(PLATFORM)/setRC.tcl
 SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
 SRAM_LEF := $(PLATFORM)/lef/$(SRAM).lef
 SRAM_LIB_SLOW := $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
+EXTRACTION_RULES := $(PLATFORM)/rcx_patterns.rules
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
 
 # Cells that synthesis leaves alone: scan flops come from the scan swap, clock gates only from the
 # RTL's wrapper, delay cells from hold repair.
@@ -37,6 +41,7 @@ dfr_carrier_RESETS := rst_n
 dfr_carrier_BLACKBOXES :=
 dfr_carrier_MACRO_LEFS := $(SRAM_LEF)
 dfr_carrier_MACRO_LIBS := $(SRAM_LIB_SLOW)
+dfr_carrier_MACRO_CHAINS :=
 
 dfr_top_RTL := $(RTL)
 dfr_top_SDC := constraints/dfr_top/func.sdc
@@ -45,6 +50,7 @@ dfr_top_RESETS := rst_n hresetn trst_n
 dfr_top_BLACKBOXES := dfr_carrier
 dfr_top_MACRO_LEFS := $(BUILD)/dfr_carrier/views/dfr_carrier.lef
 dfr_top_MACRO_LIBS := $(BUILD)/dfr_carrier/views/dfr_carrier_slow.lib
+dfr_top_MACRO_CHAINS := $(BUILD)/dfr_carrier/reports/scan_chains.txt
 
 # Environment of every step on level $(1)
 level_env = DESIGN_TOP=$(1) LEVEL_DIR=flow/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
@@ -77,14 +83,15 @@ endef
 
 # Layout stages, each from the checkpoint before it
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place
-FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/report.tcl
+FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/report.tcl flow/modes.tcl
 
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 checkpoint = $(BUILD)/$(1)/layout/$(2).odb
 
+# A stage's sum also reads the macros' views, so that a new partition abstract redoes the top.
 define layout_rules
-$(BUILD)/$(1)/stamps/$(2).sum: $(3) FORCE
-	$$(call input_sum,$$@,$(3) $$(call stage_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1)/settings.tcl $$($(1)_SDC_ALL) tools/flow.mk,$$(LAYOUT_VERSION) $$(THREADS) $$(call level_env,$(1)) $$(EXTRA_ENV))
+$(BUILD)/$(1)/stamps/$(2).sum: $(3) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_MACRO_CHAINS) FORCE
+	$$(call input_sum,$$@,$(3) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_CHAINS) $$(call stage_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1)/settings.tcl $$($(1)_SDC_ALL) tools/flow.mk,$$(LAYOUT_VERSION) $$(THREADS) $$(call level_env,$(1)) $$(EXTRA_ENV))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2).sum
 	$$(call run_layout,$(1),$(2),$(3),$$@,$$(call stage_script,$(1),$(2)))
@@ -105,9 +112,17 @@ $(eval $(call layout_rules,dfr_carrier,global_place,$(call checkpoint,dfr_carrie
 $(eval $(call layout_rules,dfr_carrier,scan_stitch,$(call checkpoint,dfr_carrier,global_place)))
 $(eval $(call layout_rules,dfr_carrier,detail_place,$(call checkpoint,dfr_carrier,scan_stitch)))
 $(eval $(call layout_rules,dfr_carrier,clock_tree,$(call checkpoint,dfr_carrier,detail_place)))
+$(eval $(call layout_rules,dfr_carrier,global_route,$(call checkpoint,dfr_carrier,clock_tree)))
+$(eval $(call layout_rules,dfr_carrier,antenna,$(call checkpoint,dfr_carrier,global_route)))
+$(eval $(call layout_rules,dfr_carrier,detail_route,$(call checkpoint,dfr_carrier,antenna)))
+$(eval $(call layout_rules,dfr_carrier,fill,$(call checkpoint,dfr_carrier,detail_route)))
 
-# From the clock tree on, stages read the fast corner too, for hold.
+# From the clock tree on, stages read the fast corner too, for hold, and the stages after it
+# time the propagated clocks.
+ROUTE_STAGES := global_route antenna detail_route fill
 $(call checkpoint,dfr_carrier,clock_tree) $(BUILD)/dfr_carrier/stamps/clock_tree.sum: private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(SRAM_LIB_fast)"
+$(foreach stage,$(ROUTE_STAGES),$(call checkpoint,dfr_carrier,$(stage)) $(BUILD)/dfr_carrier/stamps/$(stage).sum): \
+  private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(SRAM_LIB_fast)" CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES)
 
 # Placed partition: DEF for early sign-off and a picture
 CARRIER_PLACED := $(BUILD)/dfr_carrier/layout/detail_place
@@ -119,6 +134,51 @@ $(BUILD)/dfr_carrier/placed.png: $(CARRIER_PLACED).def flow/picture.tcl
 	@$(call run_picture,flow/picture.tcl,$<,$@,dfr_carrier)
 
 carrier: $(CARRIER_PLACED).def $(BUILD)/dfr_carrier/placed.png
+
+# Routed partition: DEF and netlist for sign-off and the top, its GDS and a picture
+CARRIER_ROUTED := $(call checkpoint,dfr_carrier,fill)
+CARRIER_FINAL := $(BUILD)/dfr_carrier/final
+
+$(CARRIER_FINAL)/dfr_carrier.def: $(CARRIER_ROUTED) flow/export_final.tcl
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_carrier,$<,flow/export_final.tcl,DEF_FILE=$@ NETLIST_FILE=$(CARRIER_FINAL)/dfr_carrier.v) \
+	  > $(BUILD)/dfr_carrier/logs/export_final.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/export_final.log; exit 1; }
+
+$(CARRIER_FINAL)/dfr_carrier.v: $(CARRIER_FINAL)/dfr_carrier.def
+
+$(CARRIER_FINAL)/dfr_carrier.gds: $(CARRIER_FINAL)/dfr_carrier.def flow/gds_merge.py
+	@$(call run_gds_merge,flow/gds_merge.py,$<,dfr_carrier,$@,$(CELL_GDS) $(SRAM_GDS)) \
+	  > $(BUILD)/dfr_carrier/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/dfr_carrier/routed.png: $(CARRIER_FINAL)/dfr_carrier.def flow/routed_picture.tcl
+	@$(call run_picture,flow/routed_picture.tcl,$<,$@,dfr_carrier)
+
+.PHONY: carrier-final
+carrier-final: $(CARRIER_FINAL)/dfr_carrier.def $(CARRIER_FINAL)/dfr_carrier.v $(CARRIER_FINAL)/dfr_carrier.gds \
+  $(BUILD)/dfr_carrier/routed.png
+
+# Top level, with the four partitions as hardened macros
+$(eval $(call layout_rules,dfr_top,floorplan,$(BUILD)/dfr_top/synth/dfr_top.v))
+$(eval $(call layout_rules,dfr_top,scan_swap,$(call checkpoint,dfr_top,floorplan)))
+$(eval $(call layout_rules,dfr_top,power_grid,$(call checkpoint,dfr_top,scan_swap)))
+$(eval $(call layout_rules,dfr_top,global_place,$(call checkpoint,dfr_top,power_grid)))
+$(eval $(call layout_rules,dfr_top,scan_stitch,$(call checkpoint,dfr_top,global_place)))
+$(eval $(call layout_rules,dfr_top,detail_place,$(call checkpoint,dfr_top,scan_stitch)))
+
+# The top's chains run on through the partitions' chains, whose lengths the stitch reads.
+$(dfr_top_MACRO_CHAINS): $(call checkpoint,dfr_carrier,scan_stitch)
+$(call checkpoint,dfr_top,scan_stitch) $(BUILD)/dfr_top/stamps/scan_stitch.sum: private EXTRA_ENV = PARTITION_SCAN_CHAINS=$(dfr_top_MACRO_CHAINS)
+
+# Placed top: DEF for early sign-off and a picture
+TOP_PLACED := $(BUILD)/dfr_top/layout/detail_place
+
+$(TOP_PLACED).def: $(TOP_PLACED).odb
+	@$(call run_on_layout,dfr_top,$<,flow/export_def.tcl,DEF_FILE=$@) > $(BUILD)/dfr_top/logs/export_def.log 2>&1
+
+$(BUILD)/dfr_top/placed.png: $(TOP_PLACED).def flow/dfr_top/picture.tcl
+	@$(call run_picture,flow/dfr_top/picture.tcl,$<,$@,dfr_top)
+
+top: $(TOP_PLACED).def $(BUILD)/dfr_top/placed.png
 
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan test-check-floorplan
@@ -138,7 +198,7 @@ test-check-floorplan: $(CARRIER_PLACED).odb
 	@grep "^FAIL" $(CHECK_CASE).txt
 	@echo "check_floorplan rejects the flipped bank"
 
-# Timing views of the placed partition for the top, one corner a session
+# Timing views of the routed partition for the top, one corner a session
 CORNERS := slow typ fast
 LIB_slow := $(LIB_SLOW)
 LIB_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -148,9 +208,10 @@ SRAM_LIB_typ := $(PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_fast := $(PLATFORM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CARRIER_VIEWS := $(BUILD)/dfr_carrier/views
 
-$(CARRIER_VIEWS)/dfr_carrier_%.lib: $(CARRIER_PLACED).odb flow/views.tcl
+$(CARRIER_VIEWS)/dfr_carrier_%.lib: $(CARRIER_ROUTED) flow/views.tcl
 	@mkdir -p $(@D)
-	@$(call run_on_layout,dfr_carrier,$<,flow/views.tcl,LIB_FILES="$(LIB_$*) $(SRAM_LIB_$*)" VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(CARRIER_VIEWS)/dfr_carrier.lef)) \
+	@$(call run_on_layout,dfr_carrier,$<,flow/views.tcl,LIB_FILES="$(LIB_$*) $(SRAM_LIB_$*)" VIEW_LIB=$@ \
+	  CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES) $(if $(filter slow,$*),VIEW_LEF=$(CARRIER_VIEWS)/dfr_carrier.lef)) \
 	  > $(BUILD)/dfr_carrier/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/views_$*.log; exit 1; }
 
 $(CARRIER_VIEWS)/dfr_carrier.lef: $(CARRIER_VIEWS)/dfr_carrier_slow.lib
@@ -158,19 +219,82 @@ $(CARRIER_VIEWS)/dfr_carrier.lef: $(CARRIER_VIEWS)/dfr_carrier_slow.lib
 carrier-views: $(foreach corner,$(CORNERS),$(CARRIER_VIEWS)/dfr_carrier_$(corner).lib) $(CARRIER_VIEWS)/dfr_carrier.lef
 .PHONY: carrier-views
 
+# Equivalence of the placed partition with the RTL
+# The netlist is the placed database's, with the scan flops swapped in and the chains stitched.
+# The check holds the test inputs low, and leaves out scan_out, which the RTL ties low.
+EQUIV_WALL_SECONDS := 600
+dfr_carrier_CLOCKS := clk
+dfr_carrier_TEST_HOLD := scan_en=0 scan_mode=0
+dfr_carrier_UNCHECKED := scan_out
+CARRIER_EQUIV := $(BUILD)/dfr_carrier/equiv
+
+$(BUILD)/dfr_carrier/stamps/equiv_reference.sum: FORCE
+	$(call input_sum,$@,$(dfr_carrier_RTL) $(LIB_SLOW) $(dfr_carrier_MACRO_LIBS) tools/flow.mk,$(SYNTH_VERSION) $(dfr_carrier_UNCHECKED))
+
+$(CARRIER_EQUIV)/in/reference.v: $(BUILD)/dfr_carrier/stamps/equiv_reference.sum
+	$(call run_equiv_reference,dfr_carrier,$(CARRIER_EQUIV),$(dfr_carrier_UNCHECKED))
+
+# Netlist of checkpoint $(1) into $(2), and the check's copy of it into $(3)
+write_netlist = $(call run_on_layout,dfr_carrier,$(1),flow/write_netlist.tcl,NETLIST_FILE=$(2) CHECK_NETLIST_FILE=$(3) \
+  UNCHECKED_PORTS="$(dfr_carrier_UNCHECKED)")
+
+$(CARRIER_EQUIV)/in/placed.v: $(CARRIER_PLACED).odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(call write_netlist,$<,$(CARRIER_PLACED).v,$@) > $(CARRIER_EQUIV)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(CARRIER_EQUIV)/placed_netlist.log; exit 1; }
+
+.PHONY: equiv-carrier test-equiv-carrier
+equiv-carrier: $(CARRIER_EQUIV)/in/reference.v $(CARRIER_EQUIV)/in/placed.v
+	$(call run_equiv,dfr_carrier,$(CARRIER_EQUIV),placed,equivalent)
+
+# The check must find the placed partition with one NAND gate turned into a NOR.
+EQUIV_CASE := $(CARRIER_EQUIV)/case/swapped_gate
+test-equiv-carrier: $(CARRIER_EQUIV)/in/reference.v $(CARRIER_PLACED).odb
+	@mkdir -p $(dir $(EQUIV_CASE)) $(CARRIER_EQUIV)/in
+	@$(call run_on_layout,dfr_carrier,$(CARRIER_PLACED).odb,tests/cases/equiv_gate/swap_gate.tcl,CASE_OUTPUT=$(EQUIV_CASE).odb) \
+	  > $(EQUIV_CASE).log 2>&1 || { tail -20 $(EQUIV_CASE).log; exit 1; }
+	@grep "^swapped" $(EQUIV_CASE).log
+	@$(call write_netlist,$(EQUIV_CASE).odb,$(EQUIV_CASE).v,$(CARRIER_EQUIV)/in/swapped_gate.v) >> $(EQUIV_CASE).log 2>&1 \
+	  || { tail -20 $(EQUIV_CASE).log; exit 1; }
+	$(call run_equiv,dfr_carrier,$(CARRIER_EQUIV),swapped_gate,different)
+
 # Continuous integration
-# Sign-off's lock, design and bench checks on both levels, the partition's flow with its checks,
-# the floorplan and scan targets, and early sign-off of both levels.
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff carrier check-floorplan test-check-floorplan ci-early
+# The steps run in this order, each one even after another has failed, so that one run shows
+# every fault, and the target fails if any step did. Mutants join the sign-off checks once the
+# bench passes. The top is judged early on its synthesized netlist until CI places it.
+CI_SIGNOFF_CHECKS := lock,design,bench
+CI_OUT := $(BUILD)/signoff/ci
+TOP_EARLY_INPUT := $(BUILD)/dfr_top/synth/dfr_top.v
+CI_STEPS := ci-signoff-carrier ci-signoff-top dfr_carrier-global_place carrier check-floorplan \
+  test-check-floorplan equiv-carrier test-equiv-carrier ci-early-carrier ci-early-top
 
-ci-signoff:
-	signoff run signoff/dfr_carrier.toml --only lock,design,bench
-	signoff run signoff/dfr_top.toml --only lock,design,bench
+.PHONY: ci ci-tools ci-signoff-carrier ci-signoff-top ci-early-carrier ci-early-top
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
 
-ci-early: $(CARRIER_PLACED).def dfr_top-synth
-	signoff run signoff/dfr_carrier.toml --early $(CARRIER_PLACED).def
-	signoff run signoff/dfr_top.toml --early $(BUILD)/dfr_top/synth/dfr_top.v
+ci-tools:
+	@for program in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff openroad; do \
+	  command -v $$program > /dev/null || { echo "ci: $$program is not installed"; exit 1; }; \
+	done
+
+ci-signoff-carrier:
+	signoff run signoff/dfr_carrier.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_carrier
+
+ci-signoff-top:
+	signoff run signoff/dfr_top.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_top
+
+ci-early-carrier: $(CARRIER_PLACED).def
+	signoff run signoff/dfr_carrier.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_carrier.early
+
+ci-early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/dfr_top.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_top.early
 
 FORCE:
 

@@ -5,11 +5,13 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Instances/Macros" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal2" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-save_image -width 2000 $::env(IMAGE_FILE)
+# Display options go to save_image itself, since the display controls of the GUI are not
+# there in a batch session. The supply grid would hide the cells, so it is left out.
+save_image -width 2000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Layers/Metal5 false} \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Misc/Instances/Pins true} \
+  $::env(IMAGE_FILE)

@@ -28,6 +28,82 @@ proc output_net {inst} {
   return $net
 }
 
+proc signal_inputs {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }]
+}
+
+proc signal_outputs {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }]
+}
+
+# A buffer or inverter: one input, one output, no clock
+proc repeater {inst} {
+  return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] eq "NULL"
+    && [llength [signal_inputs $inst]] == 1 && [llength [signal_outputs $inst]] == 1}]
+}
+
+# Output pin that drives a net, behind any buffers and inverters
+proc source_pin {net} {
+  while {$net ne "NULL"} {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq "" || ![repeater [$pin getInst]]} {
+      return $pin
+    }
+    set net [[lindex [signal_inputs [$pin getInst]] 0] getNet]
+  }
+  return ""
+}
+
+# Input pins that a net reaches, through any buffers and inverters
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[repeater [$iterm getInst]]} {
+      lappend pins {*}[sink_pins [[lindex [signal_outputs [$iterm getInst]] 0] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Port that a clock net comes from, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} break
+    set cell [$pin getInst]
+    if {[$cell findITerm CLK] ne "NULL"} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[llength [signal_inputs $cell]] == 1} {
+      set net [[lindex [signal_inputs $cell] 0] getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
 # The RTL ties scan_out low; that tie and its buffer go once the chain drives the port.
 proc remove_if_unread {inst} {
   set inputs {}
@@ -41,26 +117,30 @@ proc remove_if_unread {inst} {
   }
   odb::dbInst_destroy $inst
   foreach net $inputs {
-    set drivers {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads || [llength [$net getBTerms]]} continue
-    foreach driver $drivers {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] eq $net} {
-          $iterm disconnect
-        }
-      }
-      remove_if_unread $driver
-    }
-    odb::dbNet_destroy $net
+    remove_net_if_unread $net
   }
+}
+
+proc remove_net_if_unread {net} {
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq $net} {
+        $iterm disconnect
+      }
+    }
+    remove_if_unread $driver
+  }
+  odb::dbNet_destroy $net
 }
 
 # Scan flops
@@ -74,9 +154,20 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
+# Clock domains
+# A flop belongs to the port that its clock comes from. Gated clocks stay with their source,
+# since scan_en opens every clock gate in shift.
+array set domain {}
+array set domain_size {}
+foreach flop $flops {
+  set domain($flop) [clock_root [[$flop findITerm CLK] getNet]]
+  incr domain_size($domain($flop))
+}
+
 # Units
-# A flop whose output feeds only the data pin of another flop (a synchronizer's first stage,
-# for one) is stitched right before that flop, so that its output still reaches one flop alone.
+# A flop whose output feeds only the data pin of another flop of its clock (a synchronizer's
+# first stage, for one) is stitched right before that flop, so that its output still reaches
+# one flop alone.
 array set next {}
 array set has_previous {}
 foreach flop $flops {
@@ -89,7 +180,8 @@ foreach flop $flops {
   if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
   set load [lindex $loads 0]
   set other [$load getInst]
-  if {[[$load getMTerm] getName] ne "D" || [$other findITerm SCD] eq "NULL" || $other eq $flop} continue
+  if {[[$load getMTerm] getName] ne "D" || [$other findITerm SCD] eq "NULL" || $other eq $flop
+      || $domain($other) ne $domain($flop)} continue
   if {[info exists has_previous($other)]} continue
   set next($flop) $other
   set has_previous($other) 1
@@ -123,89 +215,309 @@ foreach flop $flops {
   }
 }
 
+# A synchronizer's first stage takes its data from another clock or from no flop, and its
+# output feeds the next stage's data pin alone. No chain may leave a clock on such a flop.
+proc first_stage {flop} {
+  if {![info exists ::next($flop)]} {
+    return 0
+  }
+  set source [source_pin [[$flop findITerm D] getNet]]
+  if {$source eq ""} {
+    return 1
+  }
+  set cell [$source getInst]
+  return [expr {![info exists ::domain($cell)] || $::domain($cell) ne $::domain($flop)}]
+}
+
+# Partitions
+# Where the netlist takes scan_in[k] into a partition's scan_in pin and scan_out[k] out of its
+# scan_out pin, chain k ends in that partition's chain. Its length comes from the partition's
+# own chain file.
+proc partition_chains {master} {
+  if {![info exists ::env(PARTITION_SCAN_CHAINS)] || $::env(PARTITION_SCAN_CHAINS) eq ""} {
+    error "scan_stitch: chains pass through $master, and PARTITION_SCAN_CHAINS names no chain file"
+  }
+  set stream [open $::env(PARTITION_SCAN_CHAINS)]
+  set lengths {}
+  set design ""
+  foreach line [split [read $stream] "\n"] {
+    switch -- [lindex $line 0] {
+      design {set design [lindex $line 1]}
+      chain {dict set lengths [lindex $line 1] [lindex $line 4]}
+    }
+  }
+  close $stream
+  if {$design ne $master} {
+    error "scan_stitch: $::env(PARTITION_SCAN_CHAINS) holds the chains of '$design', not of $master"
+  }
+  return $lengths
+}
+
+set partition_entry [lrepeat $scan_chains ""]
+set partition_length [lrepeat $scan_chains 0]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set entries [lmap pin [sink_pins [port_net "scan_in\[$chain\]"]] {
+    if {![[[$pin getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  if {![llength $entries]} continue
+  set entry [lindex $entries 0]
+  set inst [$entry getInst]
+  if {[llength $entries] > 1 || ![regexp {^scan_in\[([0-9]+)\]$} [[$entry getMTerm] getName] -> index]} {
+    error "scan_stitch: scan_in\[$chain\] does not lead to one partition chain"
+  }
+  set exit [source_pin [port_net "scan_out\[$chain\]"]]
+  if {$exit eq "" || [$exit getInst] ne $inst || [[$exit getMTerm] getName] ne "scan_out\[$index\]"} {
+    error "scan_stitch: scan_out\[$chain\] does not come from [$inst getName]/scan_out\[$index\]"
+  }
+  set master [[$inst getMaster] getName]
+  if {![info exists partition_lengths($master)]} {
+    set partition_lengths($master) [partition_chains $master]
+  }
+  if {![dict exists $partition_lengths($master) $index]} {
+    error "scan_stitch: the chain file of $master has no chain $index"
+  }
+  lset partition_entry $chain $entry
+  lset partition_length $chain [dict get $partition_lengths($master) $index]
+}
+
 # Chains
-# Units are cut into scan_chains groups of equal flop count from west to east, and each group
-# is ordered by a nearest-neighbour walk from its scan_in pin.
-set ranked [lsort -integer -index 0 [lmap unit $units {
-  list [lindex [centre [lindex $unit 0]] 0] $unit
-}]]
-set share [expr {double([llength $flops]) / $scan_chains}]
+# Units are put in order from west to east and cut into scan_chains groups, so that every
+# chain, its partition's chain included, holds the same number of flops. The units of a smaller
+# clock domain go in as one block at their median, so that few chains change clock. Each group
+# is then ordered by a nearest-neighbour walk from its scan_in pin, which takes every unit of
+# a clock before it moves on to the next.
+set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get domain_size]] 0]
+set placed_units {}
+foreach unit $units {
+  dict lappend placed_units $domain([lindex $unit 0]) [list [lindex [centre [lindex $unit 0]] 0] $unit]
+}
+set ranked [lsort -integer -index 0 [dict get $placed_units $main_domain]]
+foreach clock [lsort [dict keys $placed_units]] {
+  if {$clock eq $main_domain} continue
+  set members [lsort -integer -index 0 [dict get $placed_units $clock]]
+  set median [lindex $members [expr {[llength $members] / 2}] 0]
+  set position [llength $ranked]
+  for {set index 0} {$index < [llength $ranked]} {incr index} {
+    if {[lindex $ranked $index 0] >= $median} {
+      set position $index
+      break
+    }
+  }
+  set ranked [linsert $ranked $position {*}$members]
+}
+
+set total [expr {[llength $flops] + [tcl::mathop::+ 0 {*}$partition_length]}]
+set share [expr {double($total) / $scan_chains}]
 set groups [lrepeat $scan_chains {}]
-set counted 0
+set current 0
+set counted [lindex $partition_length 0]
 foreach item $ranked {
   set unit [lindex $item 1]
   set chain [expr {min($scan_chains - 1, int(($counted + [llength $unit] / 2.0) / $share))}]
+  while {$chain > $current} {
+    incr current
+    incr counted [lindex $partition_length $current]
+    set chain [expr {min($scan_chains - 1, int(($counted + [llength $unit] / 2.0) / $share))}]
+  }
   lset groups $chain [concat [lindex $groups $chain] [list $unit]]
   incr counted [llength $unit]
 }
 
-set chain_file [open [file join $::env(REPORT_DIR) scan_chains.txt] w]
+# Nearest-neighbour walk over the units from point x y, which takes every unit of a clock before
+# it moves on to the next. A backward walk enters each unit at its last flop. It returns the
+# wire it takes, the point where it ends and the clock and units of each segment.
+proc walk {left x y backward} {
+  set wire 0
+  set segments {}
+  set enter [expr {$backward ? "end" : 0}]
+  set leave [expr {$backward ? 0 : "end"}]
+  while {[llength $left]} {
+    set clock ""
+    set order {}
+    while {1} {
+      set best -1
+      set best_distance inf
+      set index 0
+      foreach unit $left {
+        if {$clock eq "" || $::domain([lindex $unit 0]) eq $clock} {
+          lassign [centre [lindex $unit $enter]] ux uy
+          set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} break
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      set clock $::domain([lindex $unit 0])
+      lappend order $unit
+      set wire [expr {$wire + $best_distance}]
+      lassign [centre [lindex $unit $leave]] x y
+    }
+    lappend segments $clock $order
+  }
+  return [list $wire $x $y $segments]
+}
+
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set summary {}
+set details {}
 set lengths {}
+set clocks {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head [port_net "scan_in\[$chain\]"]
   set tail [port_net "scan_out\[$chain\]"]
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]] x y
 
-  set left [lindex $groups $chain]
-  set order {}
-  while {[llength $left]} {
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach unit $left {
-      lassign [centre [lindex $unit 0]] ux uy
-      set distance [expr {abs($ux - $x) + abs($uy - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+  # A chain that ends in a partition is also walked back from the partition's pin, and the
+  # shorter of the two orders is kept, so that few long wires hang on the chain's ends.
+  set entry [lindex $partition_entry $chain]
+  lassign [walk [lindex $groups $chain] $x $y 0] wire end_x end_y segments
+  if {$entry ne ""} {
+    lassign [pin_centre $entry] entry_x entry_y
+    set forward [expr {$wire + abs($end_x - $entry_x) + abs($end_y - $entry_y)}]
+    lassign [walk [lindex $groups $chain] $entry_x $entry_y 1] wire end_x end_y backward_segments
+    set backward [expr {$wire + abs($end_x - $x) + abs($end_y - $y)}]
+    if {$backward < $forward} {
+      set segments {}
+      foreach {units clock} [lreverse $backward_segments] {
+        lappend segments $clock [lreverse $units]
       }
-      incr index
     }
-    set unit [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lappend order {*}$unit
-    lassign [centre [lindex $unit end]] x y
   }
 
   # Wiring
+  # Every segment ends in a lockup latch that is open while its own clock is low, so the next
+  # clock tree sees the last bit half a period late and shift hold holds across the trees.
   set source $head
-  foreach flop $order {
-    [$flop findITerm SCD] connect $source
-    set source [output_net $flop]
-    puts $chain_file "$chain [$flop getName]"
+  set length 0
+  set index 0
+  foreach {clock units} $segments {
+    set order [concat {*}$units]
+    lappend details "segment $chain $clock [llength $order]"
+    foreach flop $order {
+      [$flop findITerm SCD] connect $source
+      set source [output_net $flop]
+      lappend details "flop $chain [$flop getName]"
+    }
+    incr length [llength $order]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    set last [lindex $order end]
+    if {[first_stage $last]} {
+      checks::fault "chain $chain leaves $clock on [$last getName], the first stage of a synchronizer"
+    }
+
+    set final [expr {$index == [llength $segments] / 2 - 1}]
+    set suffix [expr {$final ? $chain : "${chain}_$index"}]
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_$suffix"]
+    set tie [odb::dbInst_create $block [$db findMaster $tie_high_cell] "scan_lockup_tie_$suffix"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$suffix"]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $source
+    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+    if {!$final} {
+      set source [output_net $latch]
+    } elseif {$entry eq ""} {
+      foreach iterm [$tail getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+          remove_if_unread [$iterm getInst]
+        }
+      }
+      [$latch findITerm Q] connect $tail
+    } else {
+      set feed [$entry getNet]
+      $entry disconnect
+      remove_net_if_unread $feed
+      $entry connect [output_net $latch]
+    }
+    lassign [$last getLocation] lx ly
+    foreach cell [list $latch $tie] {
+      $cell setLocation $lx $ly
+      $cell setPlacementStatus PLACED
+    }
+    lappend details "lockup $chain scan_lockup_$suffix $clock"
+    incr index
   }
 
-  # Lockup latch
-  # The chain ends in a latch that is open while its own clock is low, so the next clock tree
-  # (the top's) sees the last bit half a period late and shift hold holds across the trees.
-  set last [lindex $order end]
-  set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_$chain"]
-  set tie [odb::dbInst_create $block [$db findMaster $tie_high_cell] "scan_lockup_tie_$chain"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect $source
-  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-  foreach iterm [$tail getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      remove_if_unread [$iterm getInst]
-    }
+  if {$entry ne ""} {
+    set inst [$entry getInst]
+    regsub {^scan_in} [[$entry getMTerm] getName] scan_out exit
+    lappend details "partition $chain [$inst getName] [[$entry getMTerm] getName] $exit [lindex $partition_length $chain]"
+    incr length [lindex $partition_length $chain]
   }
-  [$latch findITerm Q] connect $tail
-  lassign [$last getLocation] lx ly
-  foreach cell [list $latch $tie] {
-    $cell setLocation $lx $ly
-    $cell setPlacementStatus PLACED
-  }
-  puts $chain_file "$chain scan_lockup_$chain"
-  lappend lengths [llength $order]
+  lappend summary "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
+  lappend lengths $length
 }
-close $chain_file
+
+# Chains that run into partitions span the hub from the scan pins in the channel to the
+# partition pins, so their long wires are buffered at once.
+if {[llength [lsearch -all -not -exact $partition_entry ""]]} {
+  estimate_parasitics -placement
+  repair_design
+}
 global_connect
+
+# Chain file, with the rules of the test modes in its header
+set rules {}
+set held_clocks {}
+if {[$block findBTerm scan_mode] ne "NULL"} {
+  lappend rules "scan_mode is held at 1 on its port."
+} else {
+  foreach entry $partition_entry {
+    if {$entry eq ""} continue
+    set pin [source_pin [[[$entry getInst] findITerm scan_mode] getNet]]
+    if {$pin eq "" || [[$pin getInst] findITerm CLK] eq "NULL"} continue
+    set register [[$pin getInst] getName]
+    set held_clock [clock_root [[[$pin getInst] findITerm CLK] getNet]]
+  }
+  if {![info exists register]} {
+    error "scan_stitch: no register drives the partitions' scan_mode"
+  }
+  lappend rules "scan_mode is 1 throughout, loaded into $register through the TAP's SCAN_CFG instruction."
+  lappend held_clocks $held_clock
+}
+lappend rules "scan_en is 1 in shift and 0 in capture."
+set clocks [lsort $clocks]
+if {[llength $clocks] > 1} {
+  lappend rules "Shift pulses [join $clocks { and }] together."
+  lappend rules "Each capture pulse clocks [join $clocks { or }], never both, because the paths between them are not timed."
+} else {
+  lappend rules "Shift and capture pulse $clocks."
+}
+foreach clock $held_clocks {
+  lappend rules "$clock is not pulsed: its registers hold the scan configuration and are on no chain."
+}
+
+set chain_file [open [file join $::env(REPORT_DIR) scan_chains.txt] w]
+puts $chain_file "# Scan chains of $::env(DESIGN_TOP), in shift order from scan_in to scan_out"
+puts $chain_file "#"
+puts $chain_file "# Test mode"
+foreach rule $rules {
+  puts $chain_file "# - $rule"
+}
+puts $chain_file "#"
+puts $chain_file "# One record a line, the second field being the chain:"
+puts $chain_file "#   chain K IN OUT FLOPS           ports of chain K and its length in flops"
+puts $chain_file "#   segment K CLOCK FLOPS          flops on one clock, in the flop records that follow"
+puts $chain_file "#   flop K NAME                    scan flop, fed by the element before it"
+puts $chain_file "#   lockup K NAME CLOCK            lockup latch, open while CLOCK is low"
+puts $chain_file "#   partition K INST IN OUT FLOPS  a partition's chain, listed in its own chain file"
+puts $chain_file "design $::env(DESIGN_TOP)"
+puts $chain_file [join $summary "\n"]
+puts $chain_file [join $details "\n"]
+close $chain_file
 
 # Balance
 set shortest [tcl::mathfunc::min {*}$lengths]

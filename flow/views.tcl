@@ -3,7 +3,12 @@
 set ::abstract_views 1
 source [file join $::env(FLOW_DIR) open.tcl]
 
-estimate_parasitics -placement
+# A routed level is timed on its extracted wires.
+if {[info exists ::env(EXTRACTION_RULES)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_TOP) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

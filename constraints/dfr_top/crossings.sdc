@@ -15,9 +15,10 @@ if {$dfr_mode in {func mbist}} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 
-  # The resets assert at any time and are released through a reset synchronizer in their own
-  # domain. Each is bounded to its clock's period and has no removal check.
-  foreach {port bound} [list rst_n $clk_period hresetn $hclk_period trst_n $tck_period] {
+  # The core and TAP resets assert at any time and are released through a reset synchronizer in
+  # their own domain. Each is bounded to its clock's period and has no removal check. hresetn is
+  # released in step with hclk, as AHB-Lite requires, and is timed as an hclk input.
+  foreach {port bound} [list rst_n $clk_period trst_n $tck_period] {
     set_max_delay -ignore_clock_latency $bound -from [get_ports $port]
     set_false_path -hold -from [get_ports $port]
   }

@@ -65,8 +65,9 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 
 # Tracks
 # The cells' grid is 0.48 um across and 0.42 um up on the lower metals.
+set track_x 0.48
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+  make_tracks $layer -x_pitch $track_x -y_pitch 0.42 -x_offset 0 -y_offset 0
 }
 make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.64 -y_offset 1.64
 make_tracks TopMetal2 -x_pitch 4.0 -y_pitch 4.0 -x_offset 2.0 -y_offset 2.0
@@ -99,9 +100,39 @@ set spine_right [expr {$right_x - $halo_side}]
 set spine_bottom [expr {$upper_y - $halo_pins}]
 create_blockage -region [list $spine_left $spine_bottom $spine_right $height]
 
+# Rows
+# The spine keeps no rows, so no rail or via stack takes its tracks from the pin wires. No
+# other row touches the outline either: rows along the north and south edges go, and the rest
+# end a site short of the east and west edges. The rails and the vias on them then stay inside
+# the outline, and the abstract shows the supplies only as the TopMetal1 pins.
+set edge 1e-3
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] x0 y0 x1 y1
+  set in_spine [expr {$x0 > $spine_left - $edge && $x1 < $spine_right + $edge && $y0 > $spine_bottom - $edge}]
+  if {$in_spine || $y0 < $edge || $y1 > $height - $edge} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  set cut_west [expr {$x0 < $edge}]
+  set cut_east [expr {$x1 > $width - $edge}]
+  if {!$cut_west && !$cut_east} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set spacing [$row getSpacing]
+  set sites [expr {[$row getSiteCount] - $cut_west - $cut_east}]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site [expr {$origin_x + $cut_west * $spacing}] $origin_y $orient HORIZONTAL $sites $spacing
+}
+
 # Pins
 # All partition pins sit on the north edge across the spine, grouped by interface in the order
-# of pin_order, alternating between the two vertical layers.
+# of pin_order. They are spread over the vertical tracks of the whole spine, and the layer
+# changes from pin to pin, so each Metal4 pin stands between two Metal2 pins and the wires fan
+# out over twice the room. Only where pins outnumber tracks do two neighbours share a track,
+# one on each layer.
 set ports {}
 foreach prefix $pin_order {
   set group [lsort -dictionary [lmap bterm [$block getBTerms] {
@@ -122,24 +153,24 @@ if {[llength $unplaced]} {
 }
 
 set pin_count [llength $ports]
-set per_layer [expr {($pin_count + [llength $pin_layers] - 1) / [llength $pin_layers]}]
-set pin_span [expr {$spine_right - $spine_left - 2 * $site_width}]
-set pin_pitch [expr {max(1, int($pin_span / $site_width / $per_layer)) * $site_width}]
-set pin_start [snap_up [expr {($spine_left + $spine_right - ($per_layer - 1) * $pin_pitch) / 2}] $site_width]
-set pin_y [expr {$height - 0.5}]
-if {$pin_pitch * ($per_layer - 1) > $pin_span} {
-  error "floorplan: $pin_count pins do not fit the spine"
+set first_track [expr {int(ceil(($left_x + $sram_width) / $track_x + 1 - 1e-9))}]
+set last_track [expr {int(floor($right_x / $track_x - 1 + 1e-9))}]
+set tracks [expr {$last_track - $first_track + 1}]
+if {$tracks * [llength $pin_layers] < $pin_count} {
+  error "floorplan: $pin_count pins do not fit the $tracks tracks of the spine"
 }
+set pin_y [expr {$height - 0.5}]
 
 set index 0
 foreach port $ports {
   set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-  set x [expr {$pin_start + ($index / [llength $pin_layers]) * $pin_pitch}]
+  set x [expr {($first_track + $index * $tracks / $pin_count) * $track_x}]
   place_pin -pin_name $port -layer $layer -location [list $x $pin_y] -pin_size {0.26 1.0}
   incr index
 }
+set pin_span [expr {($last_track - $first_track) * $track_x}]
 
-puts [format "floorplan: %.2f x %.2f um, band %.1f um, cells %.0f um2 (%.0f with growth), %d pins at %.2f um" \
-  $width $height $band_height $cell_area $final_area $pin_count $pin_pitch]
+puts [format "floorplan: %.2f x %.2f um, band %.1f um, cells %.0f um2 (%.0f with growth), %d pins on %d tracks over %.2f um" \
+  $width $height $band_height $cell_area $final_area $pin_count $tracks $pin_span]
 
 write_db $::env(STAGE_OUTPUT)

@@ -17,8 +17,8 @@ set pin_order {clk rst_n car_ reg_ dsc_ rd_ bist_ scan_}
 set rail_width 0.44
 set strap5_width 2.2
 set strap5_pitch 50.4
-set top1_width 4.0
-set top1_pitch 75.6
+set top1_width 10.0
+set top1_pitch 50.4
 
 # Scan
 set scan_chains 4
@@ -43,7 +43,25 @@ set dont_use_cells {sg13g2_sdf* sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set hold_margin 0.1
+set tie_separation 0.48
+
+# From the clock tree on, every mode is timed at both corners; the first is the flow's own.
+set timing_modes {func scan_shift scan_capture mbist}
 
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+
+# Global route
+# No layer gives up tracks. The nets of the spine enter the rows at its foot, beside the pin edge
+# of the upper left bank, which the router reads as full even without a cut, so any cut
+# overflows there. The detailed router finds the room for pin access in the rows by itself.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+
+# Antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+# Plain fill cells only: the decap cells break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,56 @@
+# Settings of the top level, by stage
+
+# Floorplan
+set partition_cell dfr_carrier
+set partition_row {u_car1 u_car2 u_car3}
+set partition_arm u_car0
+set site CoreSite
+set channel_width 40.0
+set halo_partition 10.0
+set notch_margin 7.56
+set pin_keepout_side 60.0
+set pin_keepout_depth 50.0
+
+# Pins, by edge, as port prefixes in order along the edge
+set pins_west {car0_ clk rst_n car1_ car2_ car3_}
+set pins_notch_side {dec0_ dec1_}
+set pins_notch_floor {dec2_}
+set pins_channel_west {scan_en scan_in scan_out tck trst_n tap_ ahb_hreadyout ahb_hresp ahb_hrdata}
+set pins_channel_east {hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}
+set pin_layers_across {Metal3 Metal5}
+set pin_layers_up {Metal2 Metal4}
+set pin_step_side 1.68
+set pin_step_channel 0.48
+set pin_step_floor 0.96
+set pin_gap_corner 20.0
+
+# Power grid
+set rail_width 0.44
+set top1_width 12.0
+set top1_pair_gap 6.0
+set top1_pitch_target 50.0
+set top2_width 12.0
+set top2_pitch 40.0
+set top2_edge 2.0
+set tap_sixths {1 3 5}
+set tap_offset 50.0
+
+# Scan
+set scan_chains 16
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set clock_gate_cells {sg13g2_slgcp_1}
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# Placement
+set place_density 0.60
+set dont_use_cells {sg13g2_sdf* sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_dl*}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-Metal5

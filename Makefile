@@ -53,7 +53,7 @@ dfr_top_MACRO_LIBS := $(BUILD)/dfr_carrier/views/dfr_carrier_slow.lib
 dfr_top_MACRO_CHAINS := $(BUILD)/dfr_carrier/reports/scan_chains.txt
 
 # Environment of every step on level $(1)
-level_env = DESIGN_TOP=$(1) LEVEL_DIR=flow/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
+level_env = DESIGN_TOP=$(1) LEVEL_DIR=flow/$(1) FLOW_DIR=flow TOOL_HOOKS=tools/hooks.tcl THREADS=$(THREADS) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LIB_SLOW=$(LIB_SLOW) LAYER_RC=$(LAYER_RC) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS)" SDC_FILE=$($(1)_SDC) \
   LIB_FILES="$(LIB_SLOW) $($(1)_MACRO_LIBS)" \
@@ -83,7 +83,7 @@ endef
 
 # Layout stages, each from the checkpoint before it
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place
-FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/report.tcl flow/modes.tcl
+FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/report.tcl flow/modes.tcl tools/hooks.tcl
 
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 checkpoint = $(BUILD)/$(1)/layout/$(2).odb

@@ -10,8 +10,7 @@ detailed_route -output_drc $drc_report -verbose 1
 # Hold repair on extracted wires
 # The routed wires cost the SRAM inputs about 40 ps of hold at the fast corner against the
 # global routes, so hold is repaired again to the full margin and the changed nets rerouted.
-set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction -route_args [list -output_drc $drc_report]
+repair_after_route $hold_margin $::env(EXTRACTION_RULES) $drc_report
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations} {
@@ -24,7 +23,7 @@ if {[check_antennas -report_file $antenna_report]} {
 }
 
 # Timing
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing $::env(EXTRACTION_RULES)
 checks::endpoints [file join $::env(REPORT_DIR) detail_route.unconstrained]
 checks::supplies {VDD VSS}
 stage_report detail_route

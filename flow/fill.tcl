@@ -8,7 +8,7 @@ check_placement -verbose
 
 # The fill cells carry only their rails, so the routes must stay as clean as before.
 set drc_report [file join $::env(REPORT_DIR) fill.drc]
-detailed_route -check_only -output_drc $drc_report
+check_routes $drc_report
 set violations [drt::detailed_route_num_drvs]
 if {$violations} {
   checks::fault "$violations routing violations after fill, see $drc_report"

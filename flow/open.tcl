@@ -27,6 +27,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
 }
 
 source [file join $::env(FLOW_DIR) checks.tcl]
+source $::env(TOOL_HOOKS)
 source [file join $::env(FLOW_DIR) report.tcl]
 source [file join $::env(LEVEL_DIR) settings.tcl]
 

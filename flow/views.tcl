@@ -5,7 +5,7 @@ source [file join $::env(FLOW_DIR) open.tcl]
 
 # A routed level is timed on its extracted wires.
 if {[info exists ::env(EXTRACTION_RULES)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+  extract_for_timing $::env(EXTRACTION_RULES)
 } else {
   estimate_parasitics -placement
 }

@@ -104,7 +104,7 @@ module dfr_carrier
   end
 
   // Working configuration and status
-  logic        cfg_enable;
+  logic        detect_enable;
   logic [15:0] cfg_sof_thresh;
   logic [7:0]  cfg_plsc_thresh;
   logic [7:0]  cfg_gain;
@@ -143,7 +143,7 @@ module dfr_carrier
     .in_valid       (in_valid),
     .in_i           (in_i),
     .in_q           (in_q),
-    .cfg_enable     (cfg_enable),
+    .cfg_enable     (detect_enable),
     .cfg_sof_thresh (cfg_sof_thresh),
     .trk_next_valid (trk_next_valid),
     .trk_next       (trk_next),
@@ -363,7 +363,7 @@ module dfr_carrier
     .ev_drop_bist    (ev_drop_bist),
     .ev_lock_lost    (ev_lock_lost),
     .sof_load        (sof_load),
-    .cfg_enable      (cfg_enable),
+    .detect_enable   (detect_enable),
     .cfg_sof_thresh  (cfg_sof_thresh),
     .cfg_plsc_thresh (cfg_plsc_thresh),
     .cfg_gain        (cfg_gain),

@@ -36,7 +36,7 @@ module dfr_carrier_regs
 
   // Working configuration
   input  logic        sof_load,
-  output logic        cfg_enable,
+  output logic        detect_enable,
   output logic [15:0] cfg_sof_thresh,
   output logic [7:0]  cfg_plsc_thresh,
   output logic [7:0]  cfg_gain,
@@ -164,6 +164,13 @@ module dfr_carrier_regs
       reg_seed_b <= wdata[17:0];
     end
   end
+
+  logic cfg_enable;
+
+  // SOF detection enable
+  // A cleared enable stops the detector at once, so no frame starts after the one in progress.
+  // The working copy alone would still take the next frame, whose SOF loads the cleared value.
+  assign detect_enable = cfg_enable & reg_enable;
 
   // Working copy
   logic load;

@@ -2,7 +2,9 @@
 module dfr_top
   import dfr_pkg::*;
 #(
-  parameter int DESC_DEPTH = 16
+  // Trial synthesis put the top's own logic at 12,677 cells with 16 entries, 12,937 with 18 and
+  // 13,172 with 19, so 18 lies nearest the 13,000 planned.
+  parameter int DESC_DEPTH = 18
 )(
   // Core clock and reset
   input  logic                 clk,

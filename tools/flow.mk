@@ -38,6 +38,11 @@ define run_on_layout
 	  $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(3)
 endef
 
+# Timing session of script $(1) with the settings $(2), on no checkpoint
+define run_timing
+	env $(2) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(1)
+endef
+
 # Picture of a DEF: the open tools draw it
 define run_picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(2) IMAGE_FILE=$(3) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $($(4)_MACRO_LEFS)" \

@@ -50,6 +50,7 @@ dfr_top_RESETS := rst_n hresetn trst_n
 dfr_top_BLACKBOXES := dfr_carrier
 dfr_top_MACRO_LEFS := $(BUILD)/dfr_carrier/views/dfr_carrier.lef
 dfr_top_MACRO_LIBS := $(BUILD)/dfr_carrier/views/dfr_carrier_slow.lib
+dfr_top_MACRO_LIBS_FAST := $(BUILD)/dfr_carrier/views/dfr_carrier_fast.lib
 dfr_top_MACRO_CHAINS := $(BUILD)/dfr_carrier/reports/scan_chains.txt
 
 # Environment of every step on level $(1)
@@ -90,8 +91,8 @@ checkpoint = $(BUILD)/$(1)/layout/$(2).odb
 
 # A stage's sum also reads the macros' views, so that a new partition abstract redoes the top.
 define layout_rules
-$(BUILD)/$(1)/stamps/$(2).sum: $(3) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_MACRO_CHAINS) FORCE
-	$$(call input_sum,$$@,$(3) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_CHAINS) $$(call stage_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1)/settings.tcl $$($(1)_SDC_ALL) tools/flow.mk,$$(LAYOUT_VERSION) $$(THREADS) $$(call level_env,$(1)) $$(EXTRA_ENV))
+$(BUILD)/$(1)/stamps/$(2).sum: $(3) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST) $($(1)_MACRO_CHAINS) FORCE
+	$$(call input_sum,$$@,$(3) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_CHAINS) $$(call stage_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1)/settings.tcl $$($(1)_SDC_ALL) tools/flow.mk,$$(LAYOUT_VERSION) $$(THREADS) $$(call level_env,$(1)) $$(EXTRA_ENV))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/stamps/$(2).sum
 	$$(call run_layout,$(1),$(2),$(3),$$@,$$(call stage_script,$(1),$(2)))
@@ -169,6 +170,19 @@ $(eval $(call layout_rules,dfr_top,detail_place,$(call checkpoint,dfr_top,scan_s
 $(dfr_top_MACRO_CHAINS): $(call checkpoint,dfr_carrier,scan_stitch)
 $(call checkpoint,dfr_top,scan_stitch) $(BUILD)/dfr_top/stamps/scan_stitch.sum: private EXTRA_ENV = PARTITION_SCAN_CHAINS=$(dfr_top_MACRO_CHAINS)
 
+$(eval $(call layout_rules,dfr_top,clock_tree,$(call checkpoint,dfr_top,detail_place)))
+$(eval $(call layout_rules,dfr_top,global_route,$(call checkpoint,dfr_top,clock_tree)))
+$(eval $(call layout_rules,dfr_top,partition_diodes,$(call checkpoint,dfr_top,global_route)))
+$(eval $(call layout_rules,dfr_top,antenna,$(call checkpoint,dfr_top,partition_diodes)))
+$(eval $(call layout_rules,dfr_top,detail_route,$(call checkpoint,dfr_top,antenna)))
+$(eval $(call layout_rules,dfr_top,fill,$(call checkpoint,dfr_top,detail_route)))
+
+# The fast corner reads the partitions' fast views, as the partition reads the SRAM's.
+TOP_ROUTE_STAGES := global_route partition_diodes antenna detail_route fill
+$(call checkpoint,dfr_top,clock_tree) $(BUILD)/dfr_top/stamps/clock_tree.sum: private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(dfr_top_MACRO_LIBS_FAST)"
+$(foreach stage,$(TOP_ROUTE_STAGES),$(call checkpoint,dfr_top,$(stage)) $(BUILD)/dfr_top/stamps/$(stage).sum): \
+  private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(dfr_top_MACRO_LIBS_FAST)" CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES)
+
 # Placed top: DEF for early sign-off and a picture
 TOP_PLACED := $(BUILD)/dfr_top/layout/detail_place
 
@@ -179,6 +193,27 @@ $(BUILD)/dfr_top/placed.png: $(TOP_PLACED).def flow/dfr_top/picture.tcl
 	@$(call run_picture,flow/dfr_top/picture.tcl,$<,$@,dfr_top)
 
 top: $(TOP_PLACED).def $(BUILD)/dfr_top/placed.png
+
+# Routed top: DEF and netlist for sign-off, its GDS with the partitions' layouts, and a picture
+TOP_ROUTED := $(call checkpoint,dfr_top,fill)
+TOP_FINAL := $(BUILD)/dfr_top/final
+
+$(TOP_FINAL)/dfr_top.def: $(TOP_ROUTED) flow/export_final.tcl
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_top,$<,flow/export_final.tcl,DEF_FILE=$@ NETLIST_FILE=$(TOP_FINAL)/dfr_top.v) \
+	  > $(BUILD)/dfr_top/logs/export_final.log 2>&1 || { tail -20 $(BUILD)/dfr_top/logs/export_final.log; exit 1; }
+
+$(TOP_FINAL)/dfr_top.v: $(TOP_FINAL)/dfr_top.def
+
+$(TOP_FINAL)/dfr_top.gds: $(TOP_FINAL)/dfr_top.def $(CARRIER_FINAL)/dfr_carrier.gds flow/gds_merge.py
+	@$(call run_gds_merge,flow/gds_merge.py,$<,dfr_top,$@,$(CELL_GDS) $(CARRIER_FINAL)/dfr_carrier.gds) \
+	  > $(BUILD)/dfr_top/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/dfr_top/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/dfr_top/routed.png: $(TOP_FINAL)/dfr_top.def flow/dfr_top/routed_picture.tcl
+	@$(call run_picture,flow/dfr_top/routed_picture.tcl,$<,$@,dfr_top)
+
+.PHONY: top-final
+top-final: $(TOP_FINAL)/dfr_top.def $(TOP_FINAL)/dfr_top.v $(TOP_FINAL)/dfr_top.gds $(BUILD)/dfr_top/routed.png
 
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan test-check-floorplan
@@ -257,6 +292,173 @@ test-equiv-carrier: $(CARRIER_EQUIV)/in/reference.v $(CARRIER_PLACED).odb
 	@$(call write_netlist,$(EQUIV_CASE).odb,$(EQUIV_CASE).v,$(CARRIER_EQUIV)/in/swapped_gate.v) >> $(EQUIV_CASE).log 2>&1 \
 	  || { tail -20 $(EQUIV_CASE).log; exit 1; }
 	$(call run_equiv,dfr_carrier,$(CARRIER_EQUIV),swapped_gate,different)
+
+# Targets that sign-off does not measure
+# Each check writes its figures to build/<level>/reports/<check>.txt and passes only when its
+# script reaches its last line, so a missing input, a crash or an unread line fails it. The
+# top's checks read what the top's flow has built so far and never start it.
+define project_check
+	@mkdir -p $(BUILD)/$(2)/reports
+	@if [ ! -e "$(3)" ]; then echo "FAIL $(1) of $(2): $(3) does not exist"; exit 1; fi
+	@echo "$(1) of $(2) on $(3)"
+	@$(call run_on_layout,$(2),$(3),scripts/$(1).tcl,$(4)) > $(BUILD)/$(2)/reports/$(1).txt 2>&1; \
+	  grep -E "^(PASS|FAIL|Error)" $(BUILD)/$(2)/reports/$(1).txt; \
+	  grep -q "^$(1): passed" $(BUILD)/$(2)/reports/$(1).txt
+endef
+
+# Case $(2) of check $(1) on level $(3): tests/cases/$(1)/$(2).tcl spoils input $(4), and the
+# check, with the settings $(6), must fail on the result with a line that begins with $(5).
+define check_case
+	@mkdir -p $(BUILD)/$(3)/tests
+	@$(call run_on_layout,$(3),$(4),tests/cases/$(1)/$(2).tcl,SCRIPTS_DIR=scripts CASE_OUTPUT=$(BUILD)/$(3)/tests/$(2)$(suffix $(4))) \
+	  > $(BUILD)/$(3)/tests/$(2).log 2>&1 || { tail -20 $(BUILD)/$(3)/tests/$(2).log; exit 1; }
+	@if $(call run_on_layout,$(3),$(BUILD)/$(3)/tests/$(2)$(suffix $(4)),scripts/$(1).tcl,$(6)) > $(BUILD)/$(3)/tests/$(2).txt 2>&1; then \
+	  echo "$(1) passed the case $(2)"; exit 1; fi
+	@grep -q "^$(5)" $(BUILD)/$(3)/tests/$(2).txt || { echo "$(1) failed the case $(2) for another reason"; tail -20 $(BUILD)/$(3)/tests/$(2).txt; exit 1; }
+	@grep -E "^FAIL" $(BUILD)/$(3)/tests/$(2).txt
+	@echo "$(1) rejects the case $(2)"
+endef
+
+TOP_LATEST = $(firstword $(wildcard $(TOP_ROUTED)) $(TOP_PLACED).odb)
+TOP_NETLIST = $(firstword $(wildcard $(TOP_FINAL)/dfr_top.v) $(TOP_LATEST))
+CARRIER_CHAINS := $(BUILD)/dfr_carrier/reports/scan_chains.txt
+TOP_CHAINS := $(BUILD)/dfr_top/reports/scan_chains.txt
+
+.PHONY: check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
+  check-scan-wiring-carrier check-scan-wiring-top check-utilization check-channels
+
+# Hold buffers, on the routed levels
+check-hold-buffers-carrier: $(CARRIER_ROUTED)
+	$(call project_check,check_hold_buffers,dfr_carrier,$<)
+
+check-hold-buffers-top:
+	$(call project_check,check_hold_buffers,dfr_top,$(TOP_ROUTED))
+
+# Scan chains, traced through the netlists
+check-scan-chains-carrier: $(CARRIER_FINAL)/dfr_carrier.v
+	$(call project_check,check_scan_chains,dfr_carrier,$<,CHAIN_FILE=$(CARRIER_CHAINS))
+
+check-scan-chains-top:
+	$(call project_check,check_scan_chains,dfr_top,$(TOP_NETLIST),CHAIN_FILE=$(TOP_CHAINS) PARTITION_SCAN_CHAINS=$(CARRIER_CHAINS))
+
+# Scan wiring, routed or else estimated from placement
+check-scan-wiring-carrier: $(CARRIER_ROUTED)
+	$(call project_check,check_scan_wiring,dfr_carrier,$<)
+
+check-scan-wiring-top:
+	$(call project_check,check_scan_wiring,dfr_top,$(TOP_LATEST))
+
+# Partition utilization and the channels between the partitions
+check-utilization: $(CARRIER_ROUTED)
+	$(call project_check,check_utilization,dfr_carrier,$<)
+
+check-channels:
+	$(call project_check,check_channels,dfr_top,$(TOP_LATEST))
+
+# Extracted parasitics of the routed partition, a file per corner
+# The kit's extraction rules hold a single model, so the corners' files are alike.
+$(CARRIER_FINAL)/dfr_carrier_%.spef: $(CARRIER_ROUTED) flow/write_spef.tcl
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_carrier,$<,flow/write_spef.tcl,EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF_FILE=$@) \
+	  > $(BUILD)/dfr_carrier/logs/spef_$*.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/spef_$*.log; exit 1; }
+
+$(TOP_FINAL)/dfr_top_%.spef: $(TOP_ROUTED) flow/write_spef.tcl
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_top,$<,flow/write_spef.tcl,EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF_FILE=$@) \
+	  > $(BUILD)/dfr_top/logs/spef_$*.log 2>&1 || { tail -20 $(BUILD)/dfr_top/logs/spef_$*.log; exit 1; }
+
+.PHONY: carrier-spef
+carrier-spef: $(foreach corner,$(CORNERS),$(CARRIER_FINAL)/dfr_carrier_$(corner).spef)
+
+# Flat timing: setup at the slow corner and hold at the fast one, in every mode, a session each
+TIMING_MODES := func scan_shift scan_capture mbist
+TIMING_CORNERS := slow fast
+dfr_top_PARTITIONS := u_car0 u_car1 u_car2 u_car3
+carrier_parasitics = $(CARRIER_FINAL)/dfr_carrier_$(1).spef -
+top_parasitics = $(TOP_FINAL)/dfr_top_$(1).spef - $(CARRIER_FINAL)/dfr_carrier_$(1).spef {$(dfr_top_PARTITIONS)}
+
+# Level $(1) from the netlists $(2), with the parasitics that function $(3) names for a corner,
+# in the modes $(4) with the constraints in folder $(5), into report $(6)
+define flat_timing
+	@mkdir -p $(dir $(6))
+	@rm -f $(6)
+	@$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(4),$(call run_timing,scripts/flat_timing.tcl,DESIGN_TOP=$(1) \
+	  TIMING_CORNER=$(corner) TIMING_MODE=$(mode) LIB_FILES="$(LIB_$(corner)) $(SRAM_LIB_$(corner))" NETLISTS="$(2)" \
+	  SPEF_FILES="$(call $(3),$(corner))" SDC_DIR=$(5)) >> $(6) 2>&1;))
+	@grep -E "^(PASS|FAIL|Error)" $(6); \
+	  test $$(grep -c "^flat_timing: passed" $(6)) -eq $(words $(foreach corner,$(TIMING_CORNERS),$(4)))
+endef
+
+CARRIER_TIMING_INPUTS := $(CARRIER_FINAL)/dfr_carrier.v $(foreach corner,$(TIMING_CORNERS),$(CARRIER_FINAL)/dfr_carrier_$(corner).spef)
+
+.PHONY: flat-timing-carrier flat-timing-top
+flat-timing-carrier: $(CARRIER_TIMING_INPUTS)
+	$(call flat_timing,dfr_carrier,$(CARRIER_FINAL)/dfr_carrier.v,carrier_parasitics,$(TIMING_MODES),constraints/dfr_carrier,$(BUILD)/dfr_carrier/reports/flat_timing.txt)
+
+flat-timing-top:
+	@test -d $(TOP_FINAL) || { echo "FAIL flat timing of dfr_top: $(TOP_FINAL) does not exist, the top is not routed yet"; exit 1; }
+	@$(MAKE) --no-print-directory $(CARRIER_TIMING_INPUTS) $(TOP_FINAL)/dfr_top.v \
+	  $(foreach corner,$(TIMING_CORNERS),$(TOP_FINAL)/dfr_top_$(corner).spef)
+	$(call flat_timing,dfr_top,$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v,top_parasitics,$(TIMING_MODES),constraints/dfr_top,$(BUILD)/dfr_top/reports/flat_timing.txt)
+
+# Every check of this group on both levels, each even after another has failed
+PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
+  check-scan-wiring-carrier check-scan-wiring-top check-utilization check-channels flat-timing-carrier flat-timing-top
+
+.PHONY: project-checks
+project-checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks: every one passed"
+
+# Cases on which each check must fail
+.PHONY: test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
+  test-check-channels test-flat-timing test-project-checks
+
+# Hold repair that took 12% of the cell area
+test-check-hold-buffers: $(CARRIER_ROUTED)
+	$(call check_case,check_hold_buffers,add_hold_buffers,dfr_carrier,$<,FAIL hold_buffer_area)
+
+# Chain 2 claimed by the chain file but open in the netlist
+test-check-scan-chains: $(CARRIER_FINAL)/dfr_carrier.v
+	$(call check_case,check_scan_chains,cut_chain,dfr_carrier,$<,FAIL file_chain_2,CHAIN_FILE=$(CARRIER_CHAINS))
+
+# Every flop with a buffer of its own on the scan output, estimated on the placed partition
+test-check-scan-wiring: $(CARRIER_PLACED).odb
+	$(call check_case,check_scan_wiring,buffer_scan_outputs,dfr_carrier,$<,FAIL scan_wiring)
+
+# A partition with 58% of its free core in cells
+test-check-utilization: $(CARRIER_ROUTED)
+	$(call check_case,check_utilization,add_cells,dfr_carrier,$<,FAIL utilization)
+
+# A channel of 60 um at the top
+test-check-channels:
+	@test -e $(TOP_PLACED).odb || { echo "FAIL test-check-channels: $(TOP_PLACED).odb does not exist"; exit 1; }
+	$(call check_case,check_channels,widen_channel,dfr_top,$(TOP_LATEST),FAIL channel)
+
+# The partition's functional mode with the core clock at twice its rate
+FLAT_TIMING_CASE := $(BUILD)/dfr_carrier/tests/fast_clock.txt
+test-flat-timing: $(CARRIER_TIMING_INPUTS)
+	@mkdir -p $(dir $(FLAT_TIMING_CASE))
+	@if $(call run_timing,scripts/flat_timing.tcl,DESIGN_TOP=dfr_carrier TIMING_CORNER=slow TIMING_MODE=func \
+	  LIB_FILES="$(LIB_slow) $(SRAM_LIB_slow)" NETLISTS=$(CARRIER_FINAL)/dfr_carrier.v \
+	  SPEF_FILES="$(call carrier_parasitics,slow)" SDC_DIR=tests/cases/flat_timing) > $(FLAT_TIMING_CASE) 2>&1; then \
+	  echo "flat_timing passed the doubled clock"; exit 1; fi
+	@grep -q "^FAIL setup func slow" $(FLAT_TIMING_CASE) || { echo "flat_timing failed for another reason"; tail -20 $(FLAT_TIMING_CASE); exit 1; }
+	@grep "^FAIL" $(FLAT_TIMING_CASE)
+	@echo "flat_timing rejects the doubled clock"
+
+test-project-checks:
+	@failed=""; \
+	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
+	  test-check-channels test-flat-timing; do \
+	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \
+	echo "every check rejects its case"
 
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows

@@ -104,6 +104,54 @@ namespace eval checks {
     }
   }
 
+  # Violations in the router's report. The router takes the outside of a notch in the die (the
+  # top's L) for an obstruction, so each port on a notch's edge gives a short that no wire can mend
+  # and that sign-off's checker does not raise. Markers on such an edge against an unnamed
+  # obstruction are counted apart; the first number returned holds all the others.
+  proc route_violations {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set notch_edges {}
+    foreach start $points end [concat [lrange $points 1 end] [lrange $points 0 0]] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      set outer [expr {($x0 == $x1 && ($x0 == [$die xMin] || $x0 == [$die xMax])) ||
+                       ($y0 == $y1 && ($y0 == [$die yMin] || $y0 == [$die yMax]))}]
+      if {!$outer} {
+        lappend notch_edges [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      }
+    }
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set count 0
+    set notch 0
+    set sources ""
+    foreach line $lines {
+      if {[regexp {srcs: (.*)} $line -> sources]} continue
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> a0 b0 a1 b1]} continue
+      set x [expr {($a0 + $a1) / 2 * $dbu}]
+      set y [expr {($b0 + $b1) / 2 * $dbu}]
+      set on_notch 0
+      if {[regexp {obstruction:\s*$} $sources]} {
+        foreach edge $notch_edges {
+          lassign $edge e0 f0 e1 f1
+          if {$x >= $e0 - 5 && $x <= $e1 + 5 && $y >= $f0 - 5 && $y <= $f1 + 5} {
+            set on_notch 1
+          }
+        }
+      }
+      if {$on_notch} {
+        incr notch
+      } else {
+        incr count
+      }
+    }
+    return [list $count $notch]
+  }
+
   # Macros are placed and fixed, inside the core, on the manufacturing grid, and apart.
   proc macros {} {
     set block [ord::get_db_block]

@@ -12,9 +12,13 @@ detailed_route -output_drc $drc_report -verbose 1
 # global routes, so hold is repaired again to the full margin and the changed nets rerouted.
 repair_after_route $hold_margin $::env(EXTRACTION_RULES) $drc_report
 
-set violations [drt::detailed_route_num_drvs]
+check_routes $drc_report
+lassign [checks::route_violations $drc_report] violations notch_markers
 if {$violations} {
   checks::fault "$violations routing violations left, see $drc_report"
+}
+if {$notch_markers} {
+  puts "detail_route: $notch_markers markers of ports on the die's notch left out"
 }
 
 set antenna_report [file join $::env(REPORT_DIR) detail_route.antenna]

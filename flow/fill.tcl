@@ -9,7 +9,7 @@ check_placement -verbose
 # The fill cells carry only their rails, so the routes must stay as clean as before.
 set drc_report [file join $::env(REPORT_DIR) fill.drc]
 check_routes $drc_report
-set violations [drt::detailed_route_num_drvs]
+lassign [checks::route_violations $drc_report] violations notch_markers
 if {$violations} {
   checks::fault "$violations routing violations after fill, see $drc_report"
 }

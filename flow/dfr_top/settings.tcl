@@ -51,6 +51,28 @@ set tie_high_cell sg13g2_tiehi
 set place_density 0.60
 set dont_use_cells {sg13g2_sdf* sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_dl*}
 
+# Clock tree
+# The tree builder balances the top's flops against the partitions' clock pins plus the insertion
+# delay that their timing views give, so both levels' flops see the edge together.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set hold_margin 0.05
+set tie_separation 0.48
+
+# From the clock tree on, every mode is timed at both corners; the first is the flow's own.
+set timing_modes {func scan_shift scan_capture mbist}
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-Metal5
+
+# Global route
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+
+# Antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+# Plain fill cells only: the decap cells break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,53 @@
+include = "signoff/dfr_carrier.limits.toml"
+design = "designs/dfr_carrier.json"
+
+[files]
+synth = "build/dfr_carrier/synth/dfr_carrier.v"
+def = "build/dfr_carrier/final/dfr_carrier.def"
+gds = "build/dfr_carrier/final/dfr_carrier.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dfr_carrier/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/dfr_carrier/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/dfr_carrier/scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dfr_carrier/mbist.sdc"]
+
+# Port budgets of the partition: every port is registered on both sides, and the partition
+# keeps 40% of the core period between its pins and its boundary flops.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 7.05]
+output_ns = [0.0, 7.05]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The SRAM's read-data pins carry a capacitance limit of 0.064 fF, below any wire.
+[[timing.macro_pin]]
+name = ["u_buf.g_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "the kit's Liberty gives A_DOUT a 0.064 fF limit that no wire meets; the SDC holds them to 64 fF"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch that passes its bit at the falling edge to the next clock tree"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

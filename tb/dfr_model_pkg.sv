@@ -625,6 +625,23 @@ package dfr_model_pkg;
   endfunction
 
   // Finished frame as the partition must deliver it
+
+  // Stimulus entry points for the testbench. The simulator inlines package functions at every
+  // call site, so the bench calls these class methods, which are compiled once.
+  class dfr_stimulus;
+    static function void frame(input int modcod, input bit short_frame, input bit pilots,
+                               input int amplitude, input bit [17:0] seed_a, input bit [17:0] seed_b,
+                               input int unsigned data_seed, input dfr_frame_opts_t opts,
+                               output byte sym_i[$], output byte sym_q[$]);
+      dfr_build_frame_opts(modcod, short_frame, pilots, amplitude, seed_a, seed_b, data_seed, opts,
+                           sym_i, sym_q);
+    endfunction
+
+    static function void seeds(input int unsigned n, output bit [17:0] seed_a, output bit [17:0] seed_b);
+      dfr_gold_seeds(n, seed_a, seed_b);
+    endfunction
+  endclass
+
   class dfr_expected_frame;
     frame_info_t info;
     logic [63:0] words[$];

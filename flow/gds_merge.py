@@ -32,16 +32,18 @@ if missing:
     raise RuntimeError(f"gds_merge: no layout for {len(missing)} cells, such as {missing[:5]}")
 
 # A partition's layout brings its own copies of the kit's cells, which the reader renames (such
-# as sg13g2_inv_1$1). Each copy that equals the kit's cell, shape for shape, is folded onto it, so every cell
-# name stands once.
+# as sg13g2_inv_1$1). Each copy that equals the kit's cell shape for shape is folded onto it, so
+# every cell name stands once.
 diff = pya.LayoutDiff()
 folded = 0
 for copy in [cell for cell in layout.each_cell() if "$" in cell.name]:
     original = layout.cell(copy.name.split("$")[0])
     if original is None or not diff.compare(original, copy, pya.LayoutDiff.Silent | pya.LayoutDiff.SmartCellMapping):
         continue
-    for parent in list(copy.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+    for parent_index in list(copy.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [i for i in parent.each_inst() if i.cell_index == copy.cell_index()]:
+            instance.cell_index = original.cell_index()
     layout.delete_cell(copy.cell_index())
     folded += 1
 

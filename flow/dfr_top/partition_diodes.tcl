@@ -6,11 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 
-# A partition's abstract shows only part of the wire behind each pin, so the top's own antenna
-# check can pass nets that break the rule in the merged GDS. Every input of a partition gets a
-# diode beside its pin, and every gate that a partition drives gets one beside it. The placer
-# keeps the diodes at the pins clear of the keep-outs, so they land at the edge of the keep-out
-# right below the pin.
+# A partition's abstract gives each pin's antenna figures only as seen from inside, and counts an
+# output's driver from the layer where it joins, so the top's own antenna check can pass nets
+# that break the rule in the merged GDS. Every input of a partition gets a diode beside its pin,
+# and every gate that a partition drives gets one beside it. The placer keeps the diodes at the
+# pins clear of the pin keep-outs, so they land at the keep-out's edge next to the pin.
 global_route -start_incremental
 
 set count 0

@@ -1,0 +1,173 @@
+Runs
+====
+
+Every run that decided something, in order. WNS is setup at the slow corner and hold is at the fast
+corner. Flow figures come from the layout tool's own timing of the stage, sign-off figures from
+``signoff run --only slack,electrical`` on the final DEF. Overflow is the global route's, DRC the
+router's violation count. Runs marked scratch were made on a build of the work tree between
+commits; their scripts landed in the next commit. The sign-off figures of the top rest on the
+partition's timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placed partition
+     - dfr_carrier
+     - a81a236
+     - detailed placement
+     - +1.118 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 434,322
+     - none
+   * - first placed top, dispatch fenced
+     - dfr_top
+     - scratch
+     - detailed placement
+     - about 1 ns below the unfenced run (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none (fence dropped)
+   * - first placed top
+     - dfr_top
+     - scratch
+     - detailed placement, trial global route
+     - +1.375 (flow)
+     - 0
+     - +0.326 (flow)
+     - 967 (trial)
+     - n/a
+     - 450,000
+     - top_power_grid_estimate.rst
+   * - chains through the partitions, pins spread
+     - dfr_top
+     - 48a61a6
+     - detailed placement, trial global route
+     - +0.950 (flow)
+     - 0
+     - n/a
+     - 227 (trial)
+     - n/a
+     - n/a
+     - none
+   * - partition with the stock route adjustments
+     - dfr_carrier
+     - scratch
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 1,208
+     - 0 (trial)
+     - n/a
+     - carrier_global_route_spine.rst
+   * - first routed partition
+     - dfr_carrier
+     - scratch
+     - fill, GDS
+     - +0.873 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - not measured
+     - carrier_routed_hold.rst, carrier_port_buffers.rst
+   * - port buffers, hold repair after routing
+     - dfr_carrier
+     - scratch
+     - fill, GDS
+     - +0.834 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 451,909
+     - carrier_port_buffers.rst
+   * - one tie cell a load
+     - dfr_carrier
+     - scratch
+     - fill, GDS
+     - +0.661 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0
+     - 452,430
+     - carrier_tie_net.rst
+   * - pins spread, no route adjustments
+     - dfr_carrier
+     - scratch
+     - fill, GDS
+     - +0.698 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 454,268
+     - carrier_global_route_spine.rst
+   * - routed hold margin 0.15 ns
+     - dfr_carrier
+     - scratch
+     - fill, GDS
+     - +0.698 (sign-off)
+     - 0
+     - +0.140 (sign-off)
+     - 0
+     - 0
+     - 466,713
+     - carrier_routed_hold.rst
+   * - routed hold margin 0.1 ns, 260 pins
+     - dfr_carrier
+     - 48a61a6
+     - fill, GDS, views
+     - +0.755 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 456,635
+     - none
+   * - first route of the top
+     - dfr_top
+     - scratch
+     - detailed route, stopped by its check
+     - +2.003 (flow)
+     - 0
+     - +0.062 (flow)
+     - 0
+     - 363 (ports on the notch)
+     - n/a
+     - top_notch_markers.rst
+   * - notch markers counted apart, GDS merge mended
+     - dfr_top
+     - be9db25
+     - fill, GDS
+     - +1.290 func, -0.985 scan modes (sign-off)
+     - -0.985 (scan modes)
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 492,600
+     - top_clock_tree.rst, top_gds_merge.rst, top_partition_diodes.rst
+
+Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
+10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
+fill 8 s, GDS merge 25 s. The partition takes about 1.5 minutes from synthesis to its views.
+
+Not run yet on either level: DRC, LVS, power and IR drop of the sign-off command.

@@ -99,3 +99,12 @@ define run_equiv
 	    echo "equivalence of $(3): $$verdict, expected $(4)"; grep -v "^\s*$$" $(2)/$(3).out | tail -20 | cut -c1-400; exit 1; \
 	  fi; echo "equivalence of $(3): $$verdict, as expected"
 endef
+
+# Netlist simulation
+# Four states from X, with the kit's cell models and the SRAM's functional model, and without
+# specify blocks, so every cell is zero-delay. With this simulator no bit is lost behind a
+# zero-delay clock tree: every chain shifts in exactly its length.
+NETLIST_SIM_FLAGS := sim -nospecify +define+FUNCTIONAL --threads $(THREADS) --seed 1
+
+# Testbench top $(1) from the files $(2), with the include folders $(3)
+run_netlist_sim = $(SIM_TOOL) $(NETLIST_SIM_FLAGS) $(foreach folder,$(3),+incdir+$(folder)) --top $(1) $(2)

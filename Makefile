@@ -460,6 +460,144 @@ test-project-checks:
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \
 	echo "every check rejects its case"
 
+# Simulation of the final netlists
+# Each run reads the final netlists as the flow left them and never starts the flow. It passes only
+# when the simulator ends cleanly and the testbench's last line says passed, so a missing netlist,
+# a crash or an unknown value fails it. The partition is simulated from its own final netlist, in
+# the top too.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODEL := $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v
+SRAM_CORE_MODEL := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CARRIER_NETLIST := $(CARRIER_FINAL)/dfr_carrier.v
+TOP_NETLISTS := $(TOP_FINAL)/dfr_top.v $(CARRIER_NETLIST)
+SIM_REPORT_LINES := ^(PASS|FAIL|before reset|outputs checked|checked every|data outputs|capture|BIST|scan shift of|reset check of|tap check of)
+
+# Run $(2) of level $(3) with testbench top $(4) from the files $(5) and include folders $(6), into
+# report $(7), on the inputs $(1), which must exist. The shell variables status and seconds hold
+# the outcome.
+define netlist_sim_run
+	for input in $(1); do \
+	  if [ ! -e $$input ]; then echo "FAIL $(2) of $(3): $$input does not exist"; exit 1; fi; \
+	done; \
+	mkdir -p $(dir $(strip $(7))); \
+	for netlist in $(filter %.v,$(1)); do echo "$(2) of $(3) on $$netlist, sha256 $$(sha256sum $$netlist | cut -c1-12)"; done; \
+	start=$$SECONDS; \
+	$(call run_netlist_sim,$(4),$(5),$(6)) > $(strip $(7)) 2>&1; \
+	status=$$?; \
+	seconds=$$((SECONDS - start))
+endef
+
+# The run above, which must pass
+define netlist_sim
+	@$(call netlist_sim_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); \
+	grep -E "$(SIM_REPORT_LINES)" $(7); \
+	if [ $$status -eq 0 ] && grep -q "^$(2) of $(3): passed" $(7); then \
+	  echo "PASS $(2) of $(3): simulation of $$seconds s"; \
+	else \
+	  echo "FAIL $(2) of $(3): simulation of $$seconds s ended with exit $$status, see $(7)"; tail -5 $(7); exit 1; \
+	fi
+endef
+
+# The run above on a spoiled input, which must fail with a line that begins with $(8)
+define netlist_sim_case
+	@$(call netlist_sim_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); \
+	if [ $$status -eq 0 ] && grep -q "^$(2) of $(3): passed" $(7); then echo "$(2) passed a spoiled input"; exit 1; fi; \
+	grep -q "^$(8)" $(7) || { echo "$(2) failed the spoiled input for another reason"; tail -20 $(7); exit 1; }; \
+	grep -E "^FAIL" $(7); \
+	echo "$(2) rejects the spoiled input ($$seconds s)"
+endef
+
+# Per-chain expectations of level $(1) from the chain files $(2), into $(3)/scan_expect.svh
+define scan_expect
+	@mkdir -p $(3)
+	@tclsh scripts/scan_expect.tcl $(firstword $(2)) $(3)/scan_expect.svh $(word 2,$(2))
+endef
+
+.PHONY: sim-scan-carrier sim-scan-top sim-reset-top sim-tap-top netlist-sims
+
+# Scan shift and capture through every chain, with the SRAM enables watched
+SCAN_BENCH := tests/scan/dfr_sram_enable_probe.sv
+CARRIER_SCAN_DIR := $(BUILD)/dfr_carrier/sim/scan
+TOP_SCAN_DIR := $(BUILD)/dfr_top/sim/scan
+
+sim-scan-carrier:
+	@test -e $(CARRIER_CHAINS) || { echo "FAIL scan shift of dfr_carrier: $(CARRIER_CHAINS) does not exist"; exit 1; }
+	$(call scan_expect,dfr_carrier,$(CARRIER_CHAINS),$(CARRIER_SCAN_DIR))
+	$(call netlist_sim,$(CARRIER_NETLIST) $(CARRIER_CHAINS),scan shift,dfr_carrier,dfr_carrier_scan_tb, \
+	  tests/scan/dfr_carrier_scan_tb.sv $(SCAN_BENCH) $(CARRIER_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) $(SRAM_CORE_MODEL), \
+	  $(CARRIER_SCAN_DIR) tests/scan,$(BUILD)/dfr_carrier/reports/sim_scan.txt)
+
+sim-scan-top:
+	@test -e $(TOP_CHAINS) -a -e $(CARRIER_CHAINS) || { echo "FAIL scan shift of dfr_top: a chain file does not exist"; exit 1; }
+	$(call scan_expect,dfr_top,$(TOP_CHAINS) $(CARRIER_CHAINS),$(TOP_SCAN_DIR))
+	$(call netlist_sim,$(TOP_NETLISTS) $(TOP_CHAINS) $(CARRIER_CHAINS),scan shift,dfr_top,dfr_top_scan_tb, \
+	  tests/scan/dfr_top_scan_tb.sv $(SCAN_BENCH) tests/netlist/dfr_tap_driver.sv $(TOP_NETLISTS) $(CELL_MODELS) \
+	  $(SRAM_MODEL) $(SRAM_CORE_MODEL),$(TOP_SCAN_DIR) tests/scan,$(BUILD)/dfr_top/reports/sim_scan.txt)
+
+# Four-state reset of the top: no control output unknown after reset
+sim-reset-top:
+	$(call netlist_sim,$(TOP_NETLISTS),reset check,dfr_top,dfr_top_reset_tb, \
+	  tests/netlist/dfr_top_reset_tb.sv $(TOP_NETLISTS) $(CELL_MODELS) $(SRAM_MODEL) $(SRAM_CORE_MODEL),, \
+	  $(BUILD)/dfr_top/reports/sim_reset.txt)
+
+# TAP instructions and a full BIST run of the sixteen banks
+TAP_BENCH := tests/netlist/dfr_top_tap_tb.sv tests/netlist/dfr_tap_driver.sv
+
+sim-tap-top:
+	$(call netlist_sim,$(TOP_NETLISTS),tap check,dfr_top,dfr_top_tap_tb, \
+	  $(TAP_BENCH) $(TOP_NETLISTS) $(CELL_MODELS) $(SRAM_MODEL) $(SRAM_CORE_MODEL),,$(BUILD)/dfr_top/reports/sim_tap.txt)
+
+NETLIST_SIMS := sim-scan-carrier sim-scan-top sim-reset-top sim-tap-top
+
+netlist-sims:
+	@failed=""; \
+	for check in $(NETLIST_SIMS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "netlist simulations failed:$$failed"; exit 1; fi; \
+	echo "netlist simulations: every one passed"
+
+# Spoiled inputs on which each simulation must fail
+.PHONY: test-sim-scan test-sim-reset test-sim-tap test-netlist-sims
+
+# Chain 2 of the partition passes by its 600th flop, one short of its file
+SKIP_FLOP_CASE := $(BUILD)/dfr_carrier/tests/skip_flop
+test-sim-scan:
+	@test -e $(CARRIER_NETLIST) -a -e $(CARRIER_CHAINS) || { echo "FAIL test-sim-scan: the partition's netlist or chain file does not exist"; exit 1; }
+	@mkdir -p $(dir $(SKIP_FLOP_CASE))
+	@tclsh tests/cases/sim_scan/skip_flop.tcl $(CARRIER_NETLIST) $(CARRIER_CHAINS) $(SKIP_FLOP_CASE).v
+	$(call scan_expect,dfr_carrier,$(CARRIER_CHAINS),$(CARRIER_SCAN_DIR))
+	$(call netlist_sim_case,$(SKIP_FLOP_CASE).v,scan shift,dfr_carrier,dfr_carrier_scan_tb, \
+	  tests/scan/dfr_carrier_scan_tb.sv $(SCAN_BENCH) $(SKIP_FLOP_CASE).v $(CELL_MODELS) $(SRAM_MODEL) $(SRAM_CORE_MODEL), \
+	  $(CARRIER_SCAN_DIR) tests/scan,$(SKIP_FLOP_CASE).txt,FAIL chain 2: the pattern arrives after 1171 shift cycles)
+
+# The flop behind dec1_last without its reset, behind a clock gate that stays closed at rest
+DROP_RESET_CASE := $(BUILD)/dfr_top/tests/drop_reset
+DROP_RESET_FLOP := u_xbar.g_port[1].u_fifo.out_last$$_DFF_PP0_
+test-sim-reset:
+	@test -e $(TOP_FINAL)/dfr_top.v || { echo "FAIL test-sim-reset: $(TOP_FINAL)/dfr_top.v does not exist"; exit 1; }
+	@mkdir -p $(dir $(DROP_RESET_CASE))
+	@tclsh tests/cases/sim_reset/drop_reset.tcl $(TOP_FINAL)/dfr_top.v '$(DROP_RESET_FLOP)' $(DROP_RESET_CASE).v
+	$(call netlist_sim_case,$(DROP_RESET_CASE).v $(CARRIER_NETLIST),reset check,dfr_top,dfr_top_reset_tb, \
+	  tests/netlist/dfr_top_reset_tb.sv $(DROP_RESET_CASE).v $(CARRIER_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) \
+	  $(SRAM_CORE_MODEL),,$(DROP_RESET_CASE).txt,FAIL dec1_last: unknown)
+
+# Macro 9 with one cell stuck at 1, which the BIST must report by macro, address and bit
+STUCK_BIT_CASE := $(BUILD)/dfr_top/tests/stuck_bit
+test-sim-tap:
+	$(call netlist_sim_case,$(TOP_NETLISTS),tap check,dfr_top,dfr_top_tap_tb, \
+	  $(TAP_BENCH) $(TOP_NETLISTS) $(CELL_MODELS) tests/cases/sim_tap/stuck_bit_sram.sv $(SRAM_CORE_MODEL),, \
+	  $(STUCK_BIT_CASE).txt,FAIL BIST did not pass: macro 9$(comma) address 0x2a5$(comma) bit 37)
+
+test-netlist-sims:
+	@failed=""; \
+	for test in test-sim-scan test-sim-reset test-sim-tap; do \
+	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spoiled inputs not rejected:$$failed"; exit 1; fi; \
+	echo "every netlist simulation rejects its spoiled input"
+
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows
 # every fault, and the target fails if any step did. Mutants join the sign-off checks once the

@@ -11,7 +11,6 @@ module dfr_tap
 )(
   input  logic                   tck,
   input  logic                   trst_n,
-  input  logic                   scan_en,
   input  logic                   tap_tms,
   input  logic                   tap_tdi,
   output logic                   tap_tdo,
@@ -143,10 +142,12 @@ module dfr_tap
 
   assign dr_enable = (state == CAPTURE_DR) | (state == SHIFT_DR);
 
+  // The TAP is on no chain, and it must keep shifting only in Capture-DR and Shift-DR while
+  // scan_en is high, or SCAN_CFG would update from the wrong bit. Its gate has no test enable.
   dfr_clock_gate u_dr_gate (
     .clk     (tck),
     .enable  (dr_enable),
-    .scan_en (scan_en),
+    .scan_en (1'b0),
     .gclk    (dr_clk)
   );
 

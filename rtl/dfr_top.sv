@@ -516,7 +516,6 @@ module dfr_top
   ) u_tap (
     .tck          (tck),
     .trst_n       (tap_rst_n),
-    .scan_en      (scan_en),
     .tap_tms      (tap_tms),
     .tap_tdi      (tap_tdi),
     .tap_tdo      (tap_tdo),

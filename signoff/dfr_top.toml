@@ -64,9 +64,10 @@ name = "rst_n"
 modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 4.7]
 
+# hresetn is released in step with hclk, as AHB-Lite requires, and keeps the AHB budget in
+# every mode.
 [[timing.port]]
 name = "hresetn"
-modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]

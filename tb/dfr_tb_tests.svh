@@ -1107,42 +1107,7 @@
       "bist_traffic": begin watchdog_ns = 2.5e6; test_bist_traffic(); end
       "tap":          begin watchdog_ns = 2.5e6; test_tap(); end
       "mix":          begin watchdog_ns = 2.0e6; test_mix(); end
-      "debug":        begin watchdog_ns = 2.0e6; test_debug(); end
-      "debug2":       begin watchdog_ns = 2.0e6; test_debug2(); end
       default:        fail($sformatf("no test named %s", name));
     endcase
   endtask
 
-  task automatic test_debug();
-    logic [31:0] value;
-    bit error;
-    #(300.0);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    trst_n = 1'b1;
-    clocks(3000);
-    for (int index = 0; index < 6; index++) begin
-      car_read(0, index, value);
-      $display("carrier 0 index %0d reads %08h", index, value);
-    end
-  endtask
-
-  task automatic test_debug2();
-    logic [31:0] value;
-    start_up();
-    add_frame(0, 26, 1'b1, 1'b0);
-    add_frame(0, 26, 1'b1, 1'b0);
-    add_frame(0, 26, 1'b1, 1'b0);
-    repeat (8) begin
-      clocks(2000);
-      car_read(0, CAR_STATUS, value);
-      $display("cycle %0d sent %0d model sof %0d frames %0d weak %0d lost %0d tracking %0d status %08h", cycle, streams[0].sent,
-               streams[0].model.cnt_sof, streams[0].model.cnt_frames, streams[0].model.cnt_weak,
-               streams[0].model.cnt_lock_lost, streams[0].model.tracking(), value);
-      for (int index = CAR_FRAMES_OK; index <= CAR_LOCK_LOST; index++) begin
-        car_read(0, index, value);
-        $write(" %0d", value);
-      end
-      $display("");
-    end
-  endtask

@@ -254,6 +254,35 @@ $(CARRIER_VIEWS)/dfr_carrier.lef: $(CARRIER_VIEWS)/dfr_carrier_slow.lib
 carrier-views: $(foreach corner,$(CORNERS),$(CARRIER_VIEWS)/dfr_carrier_$(corner).lib) $(CARRIER_VIEWS)/dfr_carrier.lef
 .PHONY: carrier-views
 
+# Timing views and abstract of the routed top, one corner a session
+TOP_VIEWS := $(BUILD)/dfr_top/views
+
+$(TOP_VIEWS)/dfr_top_%.lib: $(TOP_ROUTED) flow/views.tcl $(CARRIER_VIEWS)/dfr_carrier_%.lib
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_top,$<,flow/views.tcl,LIB_FILES="$(LIB_$*) $(CARRIER_VIEWS)/dfr_carrier_$*.lib" VIEW_LIB=$@ \
+	  CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES) $(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/dfr_top.lef)) \
+	  > $(BUILD)/dfr_top/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/dfr_top/logs/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/dfr_top.lef: $(TOP_VIEWS)/dfr_top_slow.lib
+
+# Hand-off to chip integration: layout, abstract, timing views, netlists, parasitics, constraints
+# and the scan-chain definition of both levels
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(TOP_FINAL)/dfr_top.gds $(TOP_VIEWS)/dfr_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dfr_top_$(corner).lib) \
+  $(TOP_FINAL)/dfr_top.v $(CARRIER_FINAL)/dfr_carrier.v \
+  $(foreach corner,$(CORNERS),$(TOP_FINAL)/dfr_top_$(corner).spef $(CARRIER_FINAL)/dfr_carrier_$(corner).spef) \
+  $(CARRIER_VIEWS)/dfr_carrier.lef $(foreach corner,$(CORNERS),$(CARRIER_VIEWS)/dfr_carrier_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) top-final
+	@mkdir -p $(HANDOFF)/constraints
+	@cp $(HANDOFF_FILES) $(HANDOFF)/
+	@cp -r constraints/dfr_top constraints/dfr_carrier $(HANDOFF)/constraints/
+	@cp $(BUILD)/dfr_top/reports/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	@cp $(BUILD)/dfr_carrier/reports/scan_chains.txt $(HANDOFF)/scan_chains_dfr_carrier.txt
+	@echo "hand-off views in $(HANDOFF)"
+
 # Equivalence of the placed partition with the RTL
 # The netlist is the placed database's, with the scan flops swapped in and the chains stitched.
 # The check holds the test inputs low, and leaves out scan_out, which the RTL ties low.

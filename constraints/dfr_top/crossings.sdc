@@ -23,3 +23,13 @@ if {$dfr_mode in {func mbist}} {
     set_false_path -hold -from [get_ports $port]
   }
 }
+
+if {$dfr_mode in {scan_shift scan_capture}} {
+  # The bridge's synchronizers in the scan modes. Shift loads them through their scan inputs, and
+  # a capture pulse clocks clk or hclk, never both (a rule of the scan-chain definition), so their
+  # functional inputs from the other clock carry nothing that a capture could race. Only the hold
+  # check of those inputs is dropped; their setup stays timed, and the chains' own crossings,
+  # through lockup latches into scan inputs, keep every check.
+  set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_bridge.u_req_sync.meta*/D u_bridge.u_fabric_sync.meta*/D}]
+  set_false_path -hold -from [get_clocks clk] -to [get_pins {u_bridge.u_ack_sync.meta*/D u_bridge.u_ready_sync.meta*/D}]
+}

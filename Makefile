@@ -629,9 +629,12 @@ test-netlist-sims:
 
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows
-# every fault, and the target fails if any step did. Mutants join the sign-off checks once the
-# bench passes. The top is judged early on its synthesized netlist until CI places it.
+# every fault, and the target fails if any step did. The top is judged early on its synthesized
+# netlist until CI places it.
 CI_SIGNOFF_CHECKS := lock,design,bench
+# The top's mutants are drawn over every module of the RTL, the partition's over its own; CI runs
+# the top's, and the partition's run with the whole sign-off.
+CI_TOP_SIGNOFF_CHECKS := $(CI_SIGNOFF_CHECKS),mutants
 CI_OUT := $(BUILD)/signoff/ci
 TOP_EARLY_INPUT := $(BUILD)/dfr_top/synth/dfr_top.v
 CI_STEPS := ci-signoff-carrier ci-signoff-top dfr_carrier-global_place carrier check-floorplan \
@@ -657,7 +660,7 @@ ci-signoff-carrier:
 	signoff run signoff/dfr_carrier.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_carrier
 
 ci-signoff-top:
-	signoff run signoff/dfr_top.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_top
+	signoff run signoff/dfr_top.toml -j $(THREADS) --only $(CI_TOP_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_top
 
 ci-early-carrier: $(CARRIER_PLACED).def
 	signoff run signoff/dfr_carrier.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_carrier.early

@@ -62,8 +62,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (85 MHz), ``hclk`` (50 MHz) and ``tck`` (20 MHz) are asynchronous to each other, and the
-block synchronizes every crossing itself. The resets are asserted asynchronously and may be released
-at any time; the minimum length of each is given in the interface specification (Resets). The core
+block synchronizes every crossing itself. The resets are asserted asynchronously. ``rst_n`` and
+``trst_n`` may be released at any time, and ``hresetn`` must be released in step with ``hclk``, as
+AHB-Lite requires, because the slave leaves reset at once. The minimum length of each is given in
+the interface specification (Resets). The core
 clock tree of the top is balanced against the insertion delay that the partitions' timing views give,
 so the chip sees one core clock pin.
 
@@ -89,10 +91,11 @@ Test-mode rules:
 - ``scan_mode`` is set by the TAP instruction SCAN_CFG (bit 0 of its data register). In scan modes
   the resets come straight from their ports and the SRAMs are held idle.
 - ``scan_en`` is 1 in shift and 0 in capture. Shift and capture run at 25 MHz on every clock.
+  ``clk`` and ``hclk`` are pulsed together in shift.
 - A capture pulse clocks either ``clk`` or ``hclk``, never both, because the register bridge's paths
   between them are not timed. ``tck`` is not pulsed in capture, and ``tap_tms`` stays 0 with the TAP
   in Run-Test/Idle during scan, so ``scan_mode`` stays set.
 
 Memory BIST is started by the TAP instruction MBIST_RUN and read by MBIST_STATUS, or over AHB-Lite in
-BIST_STATUS. A run takes 45,085 core cycles with an idle core, and destroys the frame buffers'
+BIST_STATUS. A run takes 45,084 core cycles with an idle core, and destroys the frame buffers'
 contents, so the block first closes its carriers and empties its queues.

@@ -204,7 +204,7 @@ Outside the last cycle of a successful read ``ahb_hrdata`` is 0.
 An accepted address phase in cycle A ends in one of two ways.
 
 * ERROR, when ``ahb_hsize`` is not 2 (32 bits), ``ahb_haddr[1:0]`` is not 0,
-  or the core is in reset (the flag ``core_ready`` is 0, see below). Cycle
+  or the core is in reset (the flag ``core_ready`` is 0, see Resets). Cycle
   A+1 has ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, cycle A+2 has both 1.
   Nothing is read or written.
 * OKAY after wait states. Cycle A+1 is the first data-phase cycle, in which
@@ -416,9 +416,10 @@ Reset alone   Minimum length  What happens
 
 Each minimum covers the other domains' synchronizers. A reset shorter than
 its minimum can pass unseen by a slower domain. For example, ``hresetn`` must
-reach the core end (up to three ``clk`` edges) before the fabric end leaves
-reset, or the core end could still hold the acknowledge of the previous
-session when the first new request arrives. With several resets asserted
+reach the core end (up to three ``clk`` edges) while it is low, or the core end
+could still hold the acknowledge of the previous session when the first new
+request arrives. ``hresetn`` must be released in step with ``hclk``, as
+AHB-Lite requires. With several resets asserted
 together, every domain behaves as if reset alone, and they may be released in
 any order.
 

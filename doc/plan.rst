@@ -145,14 +145,14 @@ Cell counts
      - First synthesis
    * - ``dfr_carrier``
      - 16,000
-     - 16,209 cells, 4,687 registers
+     - 16,205 cells and 4 SRAM macros, 4,687 registers
    * - ``dfr_top``, own logic
      - 13,000
-     - 12,937 cells at ``DESC_DEPTH`` = 18
+     - 12,879 cells at ``DESC_DEPTH`` = 18
 
-The queue depth was set after trial synthesis of the top: its own logic came to 12,677 cells with 16
-entries, 12,833 with 17, 12,937 with 18 and 13,172 with 19, about 140 cells an entry. 18 entries lie
-nearest the estimate.
+The queue depth was set from trial syntheses of the top, made before the last changes to the TAP:
+its own logic came to 12,677 cells with 16 entries, 12,833 with 17, 12,937 with 18 and 13,172 with
+19, about 140 cells an entry. 18 entries lay nearest the estimate.
 
 Floorplan
 ---------

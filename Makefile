@@ -217,14 +217,15 @@ top-final: $(TOP_FINAL)/dfr_top.def $(TOP_FINAL)/dfr_top.v $(TOP_FINAL)/dfr_top.
 
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan test-check-floorplan
-check-floorplan: $(CARRIER_PLACED).odb
+# Utilization is defined on the routed database, so the check reads the routed partition.
+check-floorplan: $(CARRIER_ROUTED)
 	@$(call run_on_layout,dfr_carrier,$<,scripts/check_floorplan.tcl) > $(BUILD)/dfr_carrier/reports/check_floorplan.txt 2>&1 \
 	  || { grep -E "^(PASS|FAIL|Error)" $(BUILD)/dfr_carrier/reports/check_floorplan.txt; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(BUILD)/dfr_carrier/reports/check_floorplan.txt
 
 # The check must fail on a partition whose lower-left bank faces away from the band.
 CHECK_CASE := $(BUILD)/dfr_carrier/tests/flipped_bank
-test-check-floorplan: $(CARRIER_PLACED).odb
+test-check-floorplan: $(CARRIER_ROUTED)
 	@mkdir -p $(dir $(CHECK_CASE))
 	@$(call run_on_layout,dfr_carrier,$<,tests/cases/check_floorplan/flip_bank.tcl,CASE_OUTPUT=$(CHECK_CASE).odb) > $(CHECK_CASE).log 2>&1
 	@if $(call run_on_layout,dfr_carrier,$(CHECK_CASE).odb,scripts/check_floorplan.tcl) > $(CHECK_CASE).txt 2>&1; then \

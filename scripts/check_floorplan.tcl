@@ -156,9 +156,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > [layer_level $top_signal_layer]} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $top_signal_layer]} {
       lappend above [$net getName]
       break
     }
@@ -183,16 +185,58 @@ foreach net [$block getNets] {
 result supply_layers [expr {$supply_top == [layer_level $top_supply_layer]}] "supply grid up to routing level $supply_top"
 
 # Scan chains: traced from each scan_in port through the scan inputs to its scan_out port
-proc scan_successor {net} {
+# A chain element's output can reach the next scan input through buffers that repair put in, so
+# the search follows every single-input, single-output cell without a clock.
+proc repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {incr inputs}
+    if {[$iterm isOutputSignal]} {incr outputs}
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc repeater_out {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Next chain element behind a net, and the net it is reached on
+proc scan_successor {net {depth 0}} {
   foreach iterm [$net getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {$name eq "SCD"} {
-      return [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list [$iterm getInst] $net]
     }
   }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] eq $::lockup_cell} {
-      return [$iterm getInst]
+      return [list [$iterm getInst] $net]
+    }
+  }
+  if {$net eq $::chain_end || $depth > 20} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [repeater $inst]} {
+      set out [repeater_out $inst]
+      if {$out eq "NULL"} continue
+      if {$out eq $::chain_end} {
+        return [list "" $out]
+      }
+      set found [scan_successor $out [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
     }
   }
   return ""
@@ -208,14 +252,19 @@ set lengths {}
 set broken {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set ::chain_end [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
   set steps 0
-  while {$net ne $end && $net ne "NULL" && $steps < 100000} {
-    set inst [scan_successor $net]
-    if {$inst eq ""} {
+  while {$net ne $::chain_end && $net ne "NULL" && $steps < 100000} {
+    set found [scan_successor $net]
+    if {$found eq ""} {
       lappend broken "chain $chain after $length flops"
       break
+    }
+    lassign $found inst reached
+    if {$inst eq ""} {
+      set net $reached
+      continue
     }
     if {[$inst findITerm SCD] ne "NULL"} {
       incr length

@@ -96,7 +96,8 @@ Limits, errors and mode changes
      - medium
      - The enables are forced low in scan mode after their last flop, and the capture registers take the
        write data in scan mode.
-     - Scan shift simulation on the final netlist (not built yet).
+     - Scan shift simulation of the final netlists (``make sim-scan-top``): every SRAM enable low in
+       scan mode, every capture register known after a capture pulse.
    * - L5
      - Reserved, VL-SNR or corrupted signalling codes set the next SOF in the wrong place and could pass
        an undecodable frame to a port.
@@ -126,18 +127,21 @@ Budgets
      - high
      - The top owns TopMetal1 straps in the hub, channels and strips, and its TopMetal2 straps cross
        every partition's full-height TopMetal1 supply pins along their length.
-     - Sign-off IR at both levels on the first full pass (not run yet).
+     - The layout tool's grid analysis of the placed top gave 0.53% with the partitions' new straps
+       (runs/top_power_grid_estimate.rst). Sign-off IR at both levels has not run yet.
    * - B2
      - The partition's pin spine was 73% full before any cell was placed in it.
      - medium
      - Each bank returns a fail flag and a 6-bit bit index (the controller knows the address),
        boundary flops sit in the band, and the spine is about 120 um wide.
-     - Global route of the partition with no overflow in the spine (not run yet).
+     - Global route of the partition with no overflow, once the pins spread over the whole spine
+       (runs/carrier_global_route_spine.rst).
    * - B3
      - Scan wiring may exceed 4% of signal wire.
      - risk
      - Placement-ordered stitching.
-     - Scan-wire measurement on the first stitched placement (not run yet).
+     - Scan-wire check on the routed levels: 0.76% in the partition, 3.42% at the top. It counts only
+       nets that carry nothing but scan data.
 
 Second reading
 --------------
@@ -181,4 +185,5 @@ Second reading
      - medium
      - Each capture pulses either clk or hclk, never both. The rule is part of the scan-chain
        definition handed to the chip owner.
-     - Scan-chain definition file and the scan simulation (not built yet).
+     - The rule heads the scan-chain definition file. The constraints drop the hold check of the
+       bridge synchronizers' functional inputs in the scan modes for this reason.

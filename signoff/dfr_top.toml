@@ -99,3 +99,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# A planted fault in one SRAM cell must be found by the BIST with its macro, address and bit.
+[[fault]]
+name = "sram_cell"
+patch = "tests/faults/sram_cell.patch"
+command = "bash tests/faults/run_mbist.sh"
+says = "macro 9 address 1234 bit 37"

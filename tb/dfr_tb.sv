@@ -57,11 +57,12 @@ module dfr_tb;
   longint cycle = 0;
   longint hcycle = 0;
 
-  // Resets start released and fall after a few cycles of every clock, so that each asynchronous
-  // reset, synchronized ones included, reaches its flops with an edge from any start state.
-  logic rst_n = 1'b1;
-  logic hresetn = 1'b1;
-  logic trst_n = 1'b1;
+  // Resets start asserted, so that no state is unknown while a clock runs, and are released
+  // for a few cycles of every clock before the power-on reset, so that each asynchronous reset,
+  // synchronized ones included, reaches its flops with a falling edge from any start state.
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic trst_n = 1'b0;
 
   // Ports of the design
   logic [CARRIERS-1:0]          car_valid;
@@ -209,25 +210,6 @@ module dfr_tb;
   always @(posedge hclk)
     hcycle <= hcycle + 1;
 
-  // Objects go in before the first clock edge
-  initial begin
-    board = new();
-    for (int c = 0; c < CARRIERS; c++) begin
-      streams[c] = new(c);
-      board.models[c] = streams[c].model;
-      tx_code[c] = 0;
-      amplitude[c] = 96;
-      noise[c] = 6;
-      gain_written[c] = 8'h40;
-    end
-    u_src0.stream = streams[0];
-    u_src1.stream = streams[1];
-    u_src2.stream = streams[2];
-    u_src3.stream = streams[3];
-    u_sink0.board = board;
-    u_sink1.board = board;
-    u_sink2.board = board;
-  end
 
   // Frames counted at the ports since the last core reset
   always @(posedge clk or negedge rst_n) begin
@@ -450,7 +432,11 @@ module dfr_tb;
 
   // All three resets asserted together after a few cycles of every clock, then released
   task automatic power_on_reset();
-    #(200.0);
+    #(100.0);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    #(250.0);
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
@@ -559,7 +545,24 @@ module dfr_tb;
 
   `include "dfr_tb_tests.svh"
 
+  // Objects go in before the first clock edge
   initial begin
+    board = new();
+    for (int c = 0; c < CARRIERS; c++) begin
+      streams[c] = new(c);
+      board.models[c] = streams[c].model;
+      tx_code[c] = 0;
+      amplitude[c] = 96;
+      noise[c] = 6;
+      gain_written[c] = 8'h40;
+    end
+    u_src0.stream = streams[0];
+    u_src1.stream = streams[1];
+    u_src2.stream = streams[2];
+    u_src3.stream = streams[3];
+    u_sink0.board = board;
+    u_sink1.board = board;
+    u_sink2.board = board;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))

@@ -35,6 +35,7 @@ module dfr_tb_sink
   logic held_last;
   logic held_pending;
   int partial = 0;
+  bit reset_seen = 1'b0;
 
   initial begin
     ready = 1'b1;
@@ -70,11 +71,16 @@ module dfr_tb_sink
     endcase
   endfunction
 
+  // Ports are judged once a falling reset has acted
+  always @(negedge rst_n)
+    if ($realtime > 0.0)
+      reset_seen = 1'b1;
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1) begin
       forget();
       #1 ready = pick_ready(1'b0);
-    end else begin
+    end else if (reset_seen) begin
       // Grant marker: the sideband is loaded at the grant
       if (desc !== last_desc) begin
         if (current != null) begin

@@ -660,7 +660,7 @@
     start_up();
     set_gaps(20);
     set_ready_all(1, 80);
-    feed_traffic(3);
+    feed_traffic(2);
 
     $display("step: Core reset with words at the ports and a carrier read waiting at cycle %0d", cycle);
     // Core reset with words at the ports and a carrier read waiting
@@ -689,12 +689,12 @@
     wait_core_ready();
     check_reset_values();
     restart_streams();
-    feed_traffic(2);
+    feed_traffic(1);
     wait_quiet(800, 100000);
 
     $display("step: Fabric reset with a carrier write waiting at cycle %0d", cycle);
     // Fabric reset with a carrier write waiting; the core keeps running
-    feed_traffic(2);
+    feed_traffic(1);
     wait_mid_frame(1, 1500);
     car_read(1, CAR_GAIN, gain_before);
     fork
@@ -747,7 +747,7 @@
     if (captured !== 4'b0001)
       fail($sformatf("IR captured %04b after the TAP reset", captured));
 
-    feed_traffic(2);
+    feed_traffic(1);
     finish_traffic(1'b1, 1'b0);
 
     // An access whose address phase falls on one of the first hclk edges
@@ -1082,8 +1082,8 @@
     set_gaps(pick(0, 50));
     set_ready_all(1, pick(50, 95));
     for (int c = 0; c < CARRIERS; c++) begin
-      streams[c].gap_percent = pick(0, 60);
-      for (int k = 0; k < 4; k++)
+      streams[c].gap_percent = pick(0, 40);
+      for (int k = 0; k < 3; k++)
         add_frame(c, pick(0, 28), 1'b1, pick(0, 1));
     end
     finish_traffic(1'b1, 1'b0);

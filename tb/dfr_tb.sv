@@ -338,6 +338,12 @@ module dfr_tb;
   // Streams stop over a core reset, and the models restart with the design.
   // The carriers come out of reset disabled, so the streams stay stopped
   // until the test has configured them again.
+  // Model counts at the last clearing write of each event counter
+  int cleared_dummy[CARRIERS];
+  int cleared_unsupported[CARRIERS];
+  int cleared_weak[CARRIERS];
+  int cleared_lock_lost[CARRIERS];
+
   task automatic core_reset(input real length_ns);
     core_reset_assert();
     #(length_ns);
@@ -359,6 +365,10 @@ module dfr_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       board.forget(c);
       streams[c].model.reset();
+      cleared_dummy[c] = 0;
+      cleared_unsupported[c] = 0;
+      cleared_weak[c] = 0;
+      cleared_lock_lost[c] = 0;
       gain_written[c] = 8'h40;
     end
     board.clear();
@@ -522,6 +532,21 @@ module dfr_tb;
       if (expect_no_drops && board.skipped[c] != 0)
         fail($sformatf("carrier %0d: %0d frames dropped in a run without pressure", c, board.skipped[c]));
       check_event_counters(c);
+
+      // Every slot comes back once the carrier's frames are all delivered or dropped
+      car_read(c, CAR_STATUS, value);
+      if (!value[1] && value[7:2] != 6'd32)
+        fail($sformatf("carrier %0d: %0d slots free with no frame in progress", c, value[7:2]));
+
+      // A clearing write empties an event counter, which then counts from the model's count there
+      for (int index = CAR_DUMMY; index <= CAR_WEAK; index++)
+        car_write(c, index, 32'h0);
+      car_write(c, CAR_LOCK_LOST, 32'h0);
+      cleared_dummy[c] = streams[c].model.cnt_dummy;
+      cleared_unsupported[c] = streams[c].model.cnt_unsupported;
+      cleared_weak[c] = streams[c].model.cnt_weak;
+      cleared_lock_lost[c] = streams[c].model.cnt_lock_lost;
+      check_event_counters(c);
     end
     for (int p = 0; p < PORTS; p++)
       reg_expect(REG_PORT_FRAMES + 12'(4 * p), 32'hFFFF, 32'(port_frames_since_reset[p]),
@@ -531,11 +556,13 @@ module dfr_tb;
   task automatic check_event_counters(input int carrier);
     dfr_carrier_model model;
     model = streams[carrier].model;
-    reg_expect(car_address(carrier, CAR_DUMMY), 32'hFFFF, model.cnt_dummy, $sformatf("carrier %0d DUMMY_FRAMES", carrier));
-    reg_expect(car_address(carrier, CAR_UNSUPPORTED), 32'hFFFF, model.cnt_unsupported,
+    reg_expect(car_address(carrier, CAR_DUMMY), 32'hFFFF, model.cnt_dummy - cleared_dummy[carrier],
+               $sformatf("carrier %0d DUMMY_FRAMES", carrier));
+    reg_expect(car_address(carrier, CAR_UNSUPPORTED), 32'hFFFF, model.cnt_unsupported - cleared_unsupported[carrier],
                $sformatf("carrier %0d UNSUPPORTED", carrier));
-    reg_expect(car_address(carrier, CAR_WEAK), 32'hFFFF, model.cnt_weak, $sformatf("carrier %0d WEAK_HEADER", carrier));
-    reg_expect(car_address(carrier, CAR_LOCK_LOST), 32'hFFFF, model.cnt_lock_lost,
+    reg_expect(car_address(carrier, CAR_WEAK), 32'hFFFF, model.cnt_weak - cleared_weak[carrier],
+               $sformatf("carrier %0d WEAK_HEADER", carrier));
+    reg_expect(car_address(carrier, CAR_LOCK_LOST), 32'hFFFF, model.cnt_lock_lost - cleared_lock_lost[carrier],
                $sformatf("carrier %0d LOCK_LOST", carrier));
   endtask
 

@@ -639,7 +639,7 @@ CI_TOP_SIGNOFF_CHECKS := $(CI_SIGNOFF_CHECKS),mutants
 CI_OUT := $(BUILD)/signoff/ci
 TOP_EARLY_INPUT := $(BUILD)/dfr_top/synth/dfr_top.v
 CI_STEPS := ci-signoff-carrier ci-signoff-top dfr_carrier-global_place carrier check-floorplan \
-  test-check-floorplan equiv-carrier test-equiv-carrier ci-early-carrier ci-early-top
+  test-check-floorplan equiv-carrier test-equiv-carrier ci-early-carrier carrier-views ci-early-top
 
 .PHONY: ci ci-tools ci-signoff-carrier ci-signoff-top ci-early-carrier ci-early-top
 ci:
@@ -666,7 +666,8 @@ ci-signoff-top:
 ci-early-carrier: $(CARRIER_PLACED).def
 	signoff run signoff/dfr_carrier.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_carrier.early
 
-ci-early-top: $(TOP_EARLY_INPUT)
+# The top's timing reads the partition's views at every corner, typical included.
+ci-early-top: $(TOP_EARLY_INPUT) carrier-views
 	signoff run signoff/dfr_top.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_top.early
 
 FORCE:

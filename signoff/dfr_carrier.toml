@@ -40,6 +40,14 @@ load_ff = 20
 name = ["u_buf.g_bank*.u_sram.u_macro/A_DOUT*"]
 reason = "the kit's Liberty gives A_DOUT a 0.064 fF limit that no wire meets; the SDC holds them to 64 fF"
 
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+to = ["u_reset_sync.meta", "u_reset_sync.sync_n"]
+reason = "rst_n asserts at once and is released through the partition's two-stage reset synchronizer; in the scan modes that synchronizer is bypassed and the port is timed against its clock"
+
 # Scan
 [[allow]]
 what = "latch"

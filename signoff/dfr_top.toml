@@ -88,6 +88,48 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch sits wherever a chain passes from one clock tree or domain to another"
 
+# Crossings between clk, hclk and tck, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+to = ["u_core_reset.meta", "u_core_reset.sync_n"]
+reason = "rst_n asserts at once and is released through the core's two-stage reset synchronizer; in the scan modes that synchronizer is bypassed and the port is timed against its clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+to = ["u_tap_reset.meta", "u_tap_reset.sync_n"]
+reason = "trst_n asserts at once and is released through the TAP's two-stage reset synchronizer; in the scan modes that synchronizer is bypassed and the port is timed against its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_h", "u_bridge.ack_c", "u_bridge.ready_c", "u_bridge.fabric_up_h"]
+reason = "the register bridge's four-phase handshake between hclk and clk: request, acknowledge, ready, and the fabric end's out-of-reset level, each through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_req", "u_tap.tap_up", "u_mbist.run_ack", "u_mbist.run_ready", "u_mbist.started", "u_mbist.done"]
+reason = "the TAP's BIST handshake between tck and clk: request, TAP out of reset, acknowledge, ready, and the started and done status levels, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.addr_hold", "u_bridge.wdata_hold", "u_bridge.write_hold"]
+reason = "address, data and direction are held from the request until the acknowledge returns, and the core end reads them only in the cycle that the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "read data is held from the acknowledge until the next request, and the fabric end loads it only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_pass", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
+to = ["u_tap.dr"]
+reason = "the BIST result is written once, before done rises, and held until the next run; the TAP captures it into its data register only after the synchronized done"
+
 # AHB-Lite slaves serve SEQ and NONSEQ transfers alike, so HTRANS[0] has no use here.
 [[allow]]
 what = "unread_input"

@@ -3,6 +3,9 @@
 SHELL := /bin/bash
 BUILD := build
 THREADS := 4
+# Side by side in CI: the partition's function checks and the top's, whose mutants are the longest step
+CI_CARRIER_THREADS := 4
+CI_TOP_THREADS := 8
 
 include tools/flow.mk
 
@@ -632,16 +635,16 @@ test-netlist-sims:
 # The steps run in this order, each one even after another has failed, so that one run shows
 # every fault, and the target fails if any step did. The top is judged early on its synthesized
 # netlist until CI places it.
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage
 # The top's mutants are drawn over every module of the RTL, the partition's over its own; CI runs
 # the top's, and the partition's run with the whole sign-off.
 CI_TOP_SIGNOFF_CHECKS := $(CI_SIGNOFF_CHECKS),mutants
 CI_OUT := $(BUILD)/signoff/ci
 TOP_EARLY_INPUT := $(BUILD)/dfr_top/synth/dfr_top.v
-CI_STEPS := ci-signoff-carrier ci-signoff-top dfr_carrier-global_place carrier check-floorplan \
-  test-check-floorplan equiv-carrier test-equiv-carrier ci-early-carrier carrier-views ci-early-top
+CI_STEPS := ci-function dfr_carrier-global_place carrier check-floorplan test-check-floorplan \
+  equiv-carrier test-equiv-carrier ci-early-carrier carrier-views ci-early-top
 
-.PHONY: ci ci-tools ci-signoff-carrier ci-signoff-top ci-early-carrier ci-early-top
+.PHONY: ci ci-tools ci-function ci-signoff-carrier ci-signoff-top ci-early-carrier ci-early-top
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -657,11 +660,21 @@ ci-tools:
 	  command -v $$program > /dev/null || { echo "ci: $$program is not installed"; exit 1; }; \
 	done
 
+# The function checks need only the sources, so both levels run side by side, each with its own
+# log, which is printed once both have ended.
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-signoff-carrier > $(CI_OUT)/carrier.log 2>&1 & carrier=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-top > $(CI_OUT)/top.log 2>&1 & top=$$!; \
+	wait $$carrier; carrier_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_OUT)/carrier.log $(CI_OUT)/top.log; \
+	test $$carrier_status -eq 0 && test $$top_status -eq 0
+
 ci-signoff-carrier:
-	signoff run signoff/dfr_carrier.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_carrier
+	signoff run signoff/dfr_carrier.toml -j $(CI_CARRIER_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_carrier
 
 ci-signoff-top:
-	signoff run signoff/dfr_top.toml -j $(THREADS) --only $(CI_TOP_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_top
+	signoff run signoff/dfr_top.toml -j $(CI_TOP_THREADS) --only $(CI_TOP_SIGNOFF_CHECKS) --out $(CI_OUT)/dfr_top
 
 ci-early-carrier: $(CARRIER_PLACED).def
 	signoff run signoff/dfr_carrier.toml -j $(THREADS) --early $< --out $(CI_OUT)/dfr_carrier.early

@@ -302,8 +302,9 @@ module dfr_frame_ctrl
   end
 
   // Holdback
-  logic             hold_valid  [HOLD];
-  logic             hold_header [HOLD];
+  // The one-bit stages are packed vectors, so that bit k is stage k under every reader.
+  logic [HOLD-1:0]  hold_valid;
+  logic [HOLD-1:0]  hold_header;
   logic [SYM_W-1:0] hold_i      [HOLD];
   logic [SYM_W-1:0] hold_q      [HOLD];
 

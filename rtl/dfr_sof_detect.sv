@@ -334,7 +334,7 @@ module dfr_sof_detect
   // Symbol delay
   localparam int DELAY = 4;
 
-  logic             delay_valid [DELAY];
+  logic [DELAY-1:0] delay_valid;  // packed, so that bit k is stage k under every reader
   logic [SYM_W-1:0] delay_i [DELAY];
   logic [SYM_W-1:0] delay_q [DELAY];
   logic             armed;

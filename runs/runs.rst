@@ -165,9 +165,31 @@ partition's timing views.
      - 0
      - 492,600
      - top_clock_tree.rst, top_gds_merge.rst, top_partition_diodes.rst
+   * - first whole sign-off, partition
+     - dfr_carrier
+     - d91ea0c
+     - GDS, whole sign-off
+     - +1.020 (sign-off)
+     - 0
+     - +0.118 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 456,500
+     - signoff_first_whole.rst
+   * - first whole sign-off, top
+     - dfr_top
+     - 55d9dca
+     - GDS, whole sign-off
+     - -1.001 (tap_tdo, scan modes); +1.400 func
+     - -1.001
+     - +0.072 (sign-off)
+     - 0
+     - not complete (killed for memory)
+     - 491,020
+     - signoff_first_whole.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
 fill 8 s, GDS merge 25 s. The partition takes about 1.5 minutes from synthesis to its views.
 
-Not run yet on either level: DRC, LVS, power and IR drop of the sign-off command.
+The first whole sign-off runs of both levels are recorded in signoff_first_whole.rst.

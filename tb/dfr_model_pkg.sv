@@ -31,6 +31,8 @@ package dfr_model_pkg;
     bit          plsc_override;
     bit [6:0]    plsc_code;
     int          sof_flips;
+    bit [25:0]   sof_flip_mask;
+    bit          sof_ramp;
     int          plsc_flips;
     int unsigned flip_seed;
     int          noise_amp;
@@ -309,6 +311,24 @@ package dfr_model_pkg;
       pick = dfr_rand_range(flip_state, 0, SOF_SYMBOLS - 1);
       values_i[pick] = -values_i[pick];
       values_q[pick] = -values_q[pick];
+    end
+    for (int k = 0; k < SOF_SYMBOLS; k++) begin
+      if (opts.sof_flip_mask[k]) begin
+        values_i[k] = -values_i[k];
+        values_q[k] = -values_q[k];
+      end
+    end
+
+    // SOF symbol k turned a further k quarter turns
+    if (opts.sof_ramp) begin
+      for (int k = 0; k < SOF_SYMBOLS; k++) begin
+        for (int turn = 0; turn < k % 4; turn++) begin
+          int turned;
+          turned = values_i[k];
+          values_i[k] = -values_q[k];
+          values_q[k] = turned;
+        end
+      end
     end
     for (int n = 0; n < opts.plsc_flips; n++) begin
       pick = SOF_SYMBOLS + dfr_rand_range(flip_state, 0, PLSC_SYMBOLS - 1);

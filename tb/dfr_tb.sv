@@ -57,12 +57,20 @@ module dfr_tb;
   longint cycle = 0;
   longint hcycle = 0;
 
-  // Resets start asserted, so that no state is unknown while a clock runs, and are released
-  // for a few cycles of every clock before the power-on reset, so that each asynchronous reset,
-  // synchronized ones included, reaches its flops with a falling edge from any start state.
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
-  logic trst_n = 1'b0;
+  // Resets start high and fall within the first nanosecond, before any clock edge, so that every
+  // asynchronous reset acts at once from any start state. They are then released for a few cycles
+  // of every clock and asserted again for the power-on reset, so that the synchronized resets also
+  // reach their flops with a falling edge.
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic trst_n = 1'b1;
+
+  initial begin
+    #(0.5);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+  end
 
   // Ports of the design
   logic [CARRIERS-1:0]          car_valid;
@@ -440,7 +448,7 @@ module dfr_tb;
     car_write(carrier, CAR_SEED_B, 32'(seed_b));
   endtask
 
-  // All three resets asserted together after a few cycles of every clock, then released
+  // All three resets released for a few cycles of every clock, then asserted together again and released
   task automatic power_on_reset();
     #(100.0);
     rst_n = 1'b1;

@@ -19,9 +19,11 @@ module dfr_tb_sink
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
   localparam int READY_LASTS  = 3;
+  localparam int READY_COUNT  = 4;
 
   int mode = READY_HIGH;
   int percent = 100;
+  int allowance = 0;
   int errors = 0;
   int frames = 0;
   dfr_tb_scoreboard board;
@@ -52,6 +54,12 @@ module dfr_tb_sink
     percent = new_percent;
   endfunction
 
+  // Ready until this many more words have been taken, then low
+  function automatic void allow(input int words);
+    allowance = words;
+    mode = READY_COUNT;
+  endfunction
+
   // Throw away a frame cut by a core reset
   function automatic void forget();
     if (current != null)
@@ -66,6 +74,7 @@ module dfr_tb_sink
       READY_HIGH:   return 1'b1;
       READY_LOW:    return 1'b0;
       READY_RANDOM: return $urandom_range(99) < percent;
+      READY_COUNT:  return allowance > 0;
       // Ready mostly high, but dropped often while a last word is shown
       default:      return at_last ? ($urandom_range(99) < 30) : ($urandom_range(99) < 90);
     endcase
@@ -106,6 +115,8 @@ module dfr_tb_sink
         shown_cycle = cycle;
       end
       if (valid && ready) begin
+        if (allowance > 0)
+          allowance--;
         if (current == null) begin
           current = new;
           current.port = PORT;

@@ -261,9 +261,18 @@
     return opts;
   endfunction
 
+  function automatic dfr_frame_opts_t sof_opts(input bit [25:0] mask, input bit ramp);
+    dfr_frame_opts_t opts;
+    opts = dfr_default_opts();
+    opts.sof_flip_mask = mask;
+    opts.sof_ramp = ramp;
+    return opts;
+  endfunction
+
   task automatic test_codes();
     start_up();
     paused_car_write(3, CAR_PLSC_THRESH, 32'hC0);
+    paused_car_write(1, CAR_SOF_THRESH, {16'h0, 8'd191, SOF_THRESH_RUN[7:0]});  // energy floor 764
 
     // Dummy frames, one with its type bits set
     add_frame(0, 11, 1'b1, 1'b0);
@@ -274,7 +283,7 @@
     add_frame(0, 28, 1'b1, 1'b0);
 
     // Reserved codes with a body, a VL-SNR-like code and a bare header
-    add_frame(1, 4, 1'b1, 1'b0);
+    add_frame(1, 24, 1'b1, 1'b0);
     add_frame_opts(1, 27, 1'b1, 1'b0, code_opts(29, 1'b0, 1'b0));
     add_frame(1, 12, 1'b1, 1'b0);
     add_frame_opts(1, 25, 1'b1, 1'b0, code_opts(30, 1'b1, 1'b1));
@@ -282,6 +291,17 @@
     add_frame_opts(1, 26, 1'b1, 1'b0, code_opts(31, 1'b1, 1'b0));
     add_frame(1, 30, 1'b0, 1'b0);
     add_frame(1, 19, 1'b1, 1'b0);
+
+    // The bare header above leaves the detector waiting while frame 19 starts, so that frame is
+    // lost. At the level below every differential product of a header is exactly +-32 before the
+    // clamp, and a window holds 25 x 31 = 775 of energy. The first SOF turns a further quarter
+    // turn at every symbol, which moves its correlation from Ci to Cr. Its energy just clears
+    // the floor of 4 x 191 = 764 that carrier 1 runs with, so it must be found. In the next SOF
+    // three inverted symbols spoil six of the 25 products, and the tracker must miss it.
+    amplitude[1] = 91;
+    noise[1] = 0;
+    add_frame_opts(1, 27, 1'b1, 1'b0, sof_opts(26'h0, 1'b1));
+    add_frame_opts(1, 26, 1'b1, 1'b0, sof_opts(26'h0040810, 1'b0));
 
     // Corrupted signalling and a missed start of frame
     add_frame_opts(2, 14, 1'b1, 1'b0, flip_opts(0, 2));
@@ -300,6 +320,18 @@
     add_frame(3, 16, 1'b1, 1'b0);
     add_frame_opts(3, 28, 1'b1, 1'b1, flip_opts(0, 6));
     add_frame(3, 22, 1'b1, 1'b0);
+
+    // Carrier 3 is disabled and enabled again while a bare header is being decoded, so the
+    // detector finds the next SOF while that decode is pending. Its header is dropped, and the
+    // frame after it is found again.
+    add_frame(3, 30, 1'b0, 1'b0);
+    add_frame(3, 25, 1'b1, 1'b0);
+    add_frame(3, 24, 1'b1, 1'b0);
+    while (streams[3].frames_started < 8 || streams[3].position < 36)
+      @(posedge clk);
+    car_write(3, CAR_CTRL, 32'h0);
+    car_write(3, CAR_CTRL, 32'h1);
+    $display("carrier 3 enabled again at symbol %0d of the bare header", streams[3].position);
     finish_traffic(1'b1, 1'b0);
     for (int c = 0; c < CARRIERS; c++)
       $display("carrier %0d: model counts dummy %0d unsupported %0d weak %0d lock lost %0d", c,
@@ -309,6 +341,9 @@
       fail($sformatf("carrier 0: the model counted %0d dummy frames, 3 were sent", streams[0].model.cnt_dummy));
     if (streams[1].model.cnt_unsupported < 4)
       fail($sformatf("carrier 1: the model counted %0d unsupported codes, 4 were sent", streams[1].model.cnt_unsupported));
+    if (streams[1].model.cnt_lock_lost != 1)
+      fail($sformatf("carrier 1: the model lost lock %0d times, expected once at the spoilt SOF",
+                     streams[1].model.cnt_lock_lost));
   endtask
 
   //------------------------------------------------------------------
@@ -326,24 +361,75 @@
                      streams[carrier].model.cnt_frames, count));
   endtask
 
+  // The port on which a frame of the carrier is shown
+  task automatic wait_port_of(input int carrier, output int port);
+    longint start;
+    start = cycle;
+    port = -1;
+    while (port < 0 && cycle - start < 20000) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (dec_valid[p] === 1'b1 && int'(dec_desc[p][1:0]) == carrier)
+          port = p;
+    end
+    if (port < 0) begin
+      fail($sformatf("no frame of carrier %0d reached a port", carrier));
+      port = 0;
+    end
+  endtask
+
+  task automatic allow(input int port, input int words);
+    case (port)
+      0: u_sink0.allow(words);
+      1: u_sink1.allow(words);
+      default: u_sink2.allow(words);
+    endcase
+  endtask
+
   task automatic test_ports();
     logic [31:0] value;
     int held;
+    int port_first;
+    int port_second;
+    int delivered[CARRIERS];
     start_up();
 
-    // One carrier queues four frames behind closed ports
+    // Carrier 0 queues six frames behind closed ports. Meanwhile the first frame of carrier 3 is
+    // let out for 300 words, a little more than a slot, and held again while the carrier writes
+    // two more frames, so slots are freed and taken again around a frame that is partly drained.
     set_ready_all(2, 0);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 6; k++)
       add_frame(0, pick(24, 28), 1'b1, 1'b0);
-    wait_model_done(0, 4, 20000);
-    clocks(600);
+    for (int k = 0; k < 3; k++)
+      add_frame(3, pick(24, 28), 1'b1, 1'b0);
+    wait_port_of(0, port_first);
+    wait_port_of(3, port_second);
+    while (streams[3].frames_started < 3 || streams[3].position < 200)
+      @(posedge clk);
+    allow(port_second, 300);
+    while (streams[3].frames_started < 3 || streams[3].left_in_frame() > 400)
+      @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      if (p != port_first)
+        set_ready(p, 0, 100);
+    wait_delivered(3, 3, 20000);
+
+    // The ports open after the sixth frame of carrier 0 has taken its last slot and before it
+    // ends, and every slot of both carriers must be free again once their frames have drained
+    while (streams[0].frames_started < 6 || streams[0].left_in_frame() > 450)
+      @(posedge clk);
     reg_read(REG_QUEUE_STATUS, value);
-    if (value !== 32'h0000_0003)
-      fail($sformatf("QUEUE_STATUS %08h with one frame at a port and three waiting", value));
+    if (value !== 32'h0000_0004)
+      fail($sformatf("QUEUE_STATUS %08h with one frame at a port, four waiting and one being written", value));
     set_ready_all(3, 0);
-    wait_delivered(0, 4, 20000);
+    wait_delivered(0, 6, 20000);
+    wait_quiet(100, 20000);
+    reg_expect(car_address(0, CAR_STATUS), 32'h1FE, 32'h080, "carrier 0 STATUS after six queued frames");
+    reg_expect(car_address(3, CAR_STATUS), 32'h1FE, 32'h080, "carrier 3 STATUS after a drain held in mid-frame");
 
     // Four carriers queue behind closed ports, then drain through ready drops
+    for (int c = 0; c < CARRIERS; c++)
+      delivered[c] = board.matched[c];
     set_ready_all(2, 0);
     for (int c = 0; c < CARRIERS; c++)
       for (int k = 0; k < 3; k++)
@@ -356,14 +442,13 @@
       fail($sformatf("QUEUE_STATUS %08h with twelve frames finished and three at the ports", value));
     set_ready_all(3, 0);
     for (int c = 0; c < CARRIERS; c++)
-      wait_delivered(c, c == 0 ? 7 : 3, 40000);
+      wait_delivered(c, delivered[c] + 3, 40000);
 
     // Random ready under gaps
     set_gaps(20);
     set_ready_all(1, 60);
     for (int c = 0; c < CARRIERS; c++)
-      for (int k = 0; k < 2; k++)
-        add_frame(c, pick(18, 28), 1'b1, pick(0, 1));
+      add_frame(c, pick(18, 28), 1'b1, pick(0, 1));
     finish_traffic(1'b1, 1'b0);
   endtask
 
@@ -994,6 +1079,17 @@
     if (out[31:0] !== ID_VALUE)
       fail($sformatf("IDCODE %08h", out[31:0]));
 
+    // Shifts that rest in Pause-DR and Pause-IR on the way
+    u_tap.shift_dr_paused(40, 13, 64'h5A, out);
+    if (out[31:0] !== ID_VALUE || out[39:32] !== 8'h5A)
+      fail($sformatf("IDCODE path shifted %010h with a pause after 13 bits", out[39:0]));
+    u_tap.shift_ir_paused(IR_BYPASS, 2, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR captured %04b with a pause after 2 bits", captured));
+    u_tap.shift_dr_paused(17, 9, 64'h1B3C5, out);
+    if (out[16:0] !== 17'h1678A)
+      fail($sformatf("BYPASS shifted %05h with a pause after 9 bits", out[16:0]));
+
     // BYPASS and every unused code: one bit, capturing 0
     foreach (bypass_codes[k]) begin
       u_tap.shift_ir(bypass_codes[k], captured);
@@ -1071,6 +1167,19 @@
     clocks(2000);
     reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h3, "BIST_STATUS long after the run");
     check_tap_status(24'h3);
+
+    // The next request after a finished run starts a new one, which a core reset then stops
+    u_tap.shift_ir(IR_MBIST_RUN, captured);
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 200);
+    if (status !== 32'h4)
+      fail($sformatf("BIST_STATUS %08h after a request that follows a finished run", status));
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a core reset in the next run");
   endtask
 
   //------------------------------------------------------------------

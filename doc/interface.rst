@@ -423,9 +423,13 @@ AHB-Lite requires. With several resets asserted
 together, every domain behaves as if reset alone, and they may be released in
 any order.
 
-The ``clk`` and ``tck`` flops leave reset at the second rising edge of their
-clock after the reset port rises, and the ``hclk`` flops as soon as
-``hresetn`` rises. The slave samples an address phase from the first rising
+The top's ``clk`` flops and the ``tck`` flops leave reset at the second rising
+edge of their clock after the reset port rises, and the ``hclk`` flops as soon
+as ``hresetn`` rises. Each partition synchronizes the top's core reset again in
+its own clock tree, so its flops leave reset at the fourth rising ``clk`` edge
+after ``rst_n`` rises. The first carrier symbol that reaches a partition is
+therefore the one sampled at that fourth edge. The top registers the symbol of
+the third edge as well, but the partition drops it. The slave samples an address phase from the first rising
 ``hclk`` edge after ``hresetn`` rises. That first access is served normally
 when the core is up.
 If the core is still in reset, it ends with ERROR once ``core_ready`` = 0 has

@@ -181,14 +181,13 @@ Test
 Sixteen scan chains run from ``scan_in[k]`` through a sixteenth of the top's scan flops, a lockup
 latch, a quarter of partition k div 4's flops and out to ``scan_out[k]``. The stitch orders each
 segment by placement and puts a lockup latch (sg13g2_dllrq_1) at every change of clock tree or
-domain, so every chain holds 1,501 flops. The TAP and its data registers stay off the chains,
-because they hold the scan configuration. The scan-chain definition is written with the layout, with
+domain. The chains hold 1,513 or 1,514 scan cells each (build of 55d9dca). The TAP and its data
+registers stay off the chains, because they hold the scan configuration. The scan-chain definition is written with the layout, with
 the test-mode rules of the integration notes.
 
 Memory BIST runs March C- with a solid and a checkerboard background, ascending and descending, then
-an address-in-data pass, on all sixteen banks in parallel through their BIST ports (Yu. M. Smirnov,
-Semiconductor Memory Devices, 1989, chapter "Memory testing"). A run takes 45,084 core cycles with
-an idle core.
+an address-in-data pass, on all sixteen banks in parallel through their BIST ports. A run takes
+45,084 core cycles with an idle core.
 
 Verification
 ------------
@@ -198,3 +197,16 @@ inside the self-checking top-level testbench. The testbench streams DVB-S2 frame
 frame builder into all four carriers and checks every word and descriptor that leaves the decoder
 ports against the model. Its twelve runs are listed in the design review, with the finding that
 each covers. The sign-off command runs them on the RTL and the netlists, with coverage and mutants.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 55d9dca. The partition built from it passed the whole sign-off, and
+what stays open at the top lies in the limits and the testbench, not in the design. From here on
+an RTL change needs a reason from a report, a review finding or a failing test, and its commit
+states that reason.
+
+The outline can now join the limits. The partition's die is 1,689.12 x 1,678.32 um (2,834,884
+um2, core 1,748,461 um2), at 52.49% utilization once routed. The top is an L in a square of side
+S = 5,147.04 um (5,148.36 um tall on the row grid), whose bounding box is 26,498,815 um2 and whose
+own area, less the notch, is 19,873,493 um2. Its core is 17,802,067 um2.

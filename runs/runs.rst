@@ -187,9 +187,32 @@ partition's timing views.
      - not complete (killed for memory)
      - 491,020
      - signoff_first_whole.rst
+   * - second whole sign-off, partition
+     - dfr_carrier
+     - 55d9dca
+     - GDS, whole sign-off, PASS
+     - +0.779 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 455,774
+     - signoff_second_whole.rst
+   * - second whole sign-off, top
+     - dfr_top
+     - 55d9dca
+     - GDS, whole sign-off, OPEN
+     - -1.001 (tap_tdo, scan modes); +1.181 func
+     - -1.001
+     - +0.072 (sign-off)
+     - 0
+     - 0 (sign-off drc, main deck)
+     - 491,024
+     - signoff_second_whole.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
 fill 8 s, GDS merge 25 s. The partition takes about 1.5 minutes from synthesis to its views.
 
-The first whole sign-off runs of both levels are recorded in signoff_first_whole.rst.
+The whole sign-off runs of both levels are recorded in signoff_first_whole.rst and
+signoff_second_whole.rst.

@@ -368,11 +368,15 @@ module dfr_tb;
     u_sink2.forget();
   endtask
 
+  // A source drives at one clk edge the symbol sampled at the next. The partitions take the
+  // symbol of the fourth edge after the release first, so the calls at the first two edges
+  // reach no model. The symbol of the first edge was taken before the model reset.
   task automatic core_reset_release();
     rst_n = 1'b1;
     for (int c = 0; c < CARRIERS; c++) begin
       board.forget(c);
       streams[c].model.reset();
+      streams[c].reset_drops = 2;
       cleared_dummy[c] = 0;
       cleared_unsupported[c] = 0;
       cleared_weak[c] = 0;

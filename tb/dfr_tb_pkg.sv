@@ -26,6 +26,9 @@ package dfr_tb_pkg;
     bit running;
     bit mute;
 
+    // Source calls whose symbols the partition still drops after a core reset
+    int reset_drops;
+
     // Position: symbols sent, frames started, symbol within the frame being sent
     longint sent;
     int frames_started;
@@ -39,6 +42,7 @@ package dfr_tb_pkg;
       gap_state = 32'h1234_0001 + index;
       running = 1'b1;
       mute = 1'b0;
+      reset_drops = 0;
       sent = 0;
       frames_started = 0;
       position = 0;
@@ -78,8 +82,14 @@ package dfr_tb_pkg;
     // One clock cycle: the next symbol, or none
     function bit next(output byte symbol_i, output byte symbol_q);
       bit gap;
+      bit sending;
+      bit dropped;
       gap = gap_percent > 0 && dfr_rand_range(gap_state, 0, 99) < gap_percent;
-      if (running && !gap && stream_i.size() > 0) begin
+      sending = running && !gap && stream_i.size() > 0;
+      dropped = reset_drops > 0;
+      if (dropped)
+        reset_drops--;
+      if (sending) begin
         symbol_i = stream_i.pop_front();
         symbol_q = stream_q.pop_front();
         if (position == length && lengths.size() > 0) begin
@@ -89,13 +99,14 @@ package dfr_tb_pkg;
         end
         position++;
         sent++;
-        if (!mute)
-          model.push(symbol_i, symbol_q);
-        return 1'b1;
       end
-      if (!mute)
-        model.idle();
-      return 1'b0;
+      if (!mute) begin
+        if (sending && !dropped)
+          model.push(symbol_i, symbol_q);
+        else
+          model.idle();
+      end
+      return sending;
     endfunction
   endclass
 

@@ -735,6 +735,56 @@
         add_frame(c, pick(18, 28), 1'b1, pick(0, 1));
   endtask
 
+  // The first SOF symbol of a header is sampled at the third clk edge after a core reset, which
+  // the partition drops. Without noise every SOF product has magnitude 31, and an energy floor
+  // of 190 (4 x 190 = 760) passes the full window of 775 but not the 744 left without the first
+  // product. That header is lost, and the frame after it is found.
+  task automatic sof_across_release(input int carrier);
+    int gaps_before;
+    int noise_before;
+    streams[carrier].flush();
+    gaps_before = streams[carrier].gap_percent;
+    streams[carrier].gap_percent = 0;
+    noise_before = noise[carrier];
+    noise[carrier] = 0;
+    add_frame(carrier, 20, 1'b1, 1'b0);
+    while (streams[carrier].stream_i.size() > HDR_SYMBOLS) begin
+      void'(streams[carrier].stream_i.pop_back());
+      void'(streams[carrier].stream_q.pop_back());
+    end
+    streams[carrier].lengths[0] = HDR_SYMBOLS;
+    add_frame(carrier, 28, 1'b1, 1'b0);
+    noise[carrier] = noise_before;
+
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    @(posedge clk);
+    #(2.0);
+    core_reset_release();
+
+    // One symbol, driven after the second edge
+    @(posedge clk);
+    #(period_ns / 2.0);
+    streams[carrier].running = 1'b1;
+    @(posedge clk);
+    #(period_ns / 2.0);
+    streams[carrier].running = 1'b0;
+    if (streams[carrier].position != 1)
+      fail($sformatf("carrier %0d sent %0d symbols across the release, expected 1", carrier,
+                     streams[carrier].position));
+
+    wait_core_ready();
+    configure(carrier, 1'b0);
+    car_write(carrier, CAR_SOF_THRESH, 32'hBEA0);
+    car_write(carrier, CAR_CTRL, 32'h1);
+    streams[carrier].running = 1'b1;
+    finish_traffic(1'b1, 1'b0);
+    if (board.matched[carrier] != 1)
+      fail($sformatf("carrier %0d delivered %0d frames after a header across the release, expected 1",
+                     carrier, board.matched[carrier]));
+    streams[carrier].gap_percent = gaps_before;
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] gain_before;
@@ -856,6 +906,9 @@
         hclocks(20);
       end
     end
+
+    $display("step: Core reset with a frame header across the release at cycle %0d", cycle);
+    sof_across_release(2);
   endtask
 
   //------------------------------------------------------------------

@@ -67,5 +67,13 @@ setup is +1.181 ns at the slow corner, and the worst hold is +0.072 ns at the fa
 
 Still open: the ``tap_tdo`` limit conflict in the scan modes and the top's mutants, both in
 ``signoff/pending``. The kit's extra DRC rules were not run on the top, as its configuration says,
-and density was not checked at either level. The record check had nothing to compare, since this
-run wrote ``runs/signoff.csv`` for the first time.
+and density was not checked at either level. A trial of the partition's DRC with the density rules
+(a scratch copy of its configuration with ``[decks] density = true``) failed 9 of 12 items::
+
+    fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+    fail rule/M5Fil.h: 16 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any
+         800.0 x 800.0 um2 chip area [%]: 25.00'
+
+along with AFil.g, M2.j, M3.j, TM2.c, M2Fil.h and M3Fil.h, since neither level has metal fill yet.
+The record check had nothing to compare, since this run wrote ``runs/signoff.csv`` for the first
+time.

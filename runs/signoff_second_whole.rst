@@ -77,3 +77,13 @@ and density was not checked at either level. A trial of the partition's DRC with
 along with AFil.g, M2.j, M3.j, TM2.c, M2Fil.h and M3Fil.h, since neither level has metal fill yet.
 The record check had nothing to compare, since this run wrote ``runs/signoff.csv`` for the first
 time.
+
+Later checks on the same build
+------------------------------
+
+The testbench of d457870 adds a reset-release step. With it, the partition's bench, coverage,
+gate-level runs and mutants pass again (27 of 30), and the top's bench and gate-level runs pass.
+A clean clone of c729d83, built with ``.ci/run`` and then ``make carrier-final carrier-views
+top-final`` from an empty build folder, gave DEF and netlist files identical to the ones signed
+off here, and GDS files with the same geometry (compared with KLayout's layout diff; the files
+differ only in their time stamps). ``.ci/run`` passed in 24.5 minutes on d638029.

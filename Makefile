@@ -157,6 +157,14 @@ $(CARRIER_FINAL)/dfr_carrier.gds: $(CARRIER_FINAL)/dfr_carrier.def flow/gds_merg
 $(BUILD)/dfr_carrier/routed.png: $(CARRIER_FINAL)/dfr_carrier.def flow/routed_picture.tcl
 	@$(call run_picture,flow/routed_picture.tcl,$<,$@,dfr_carrier)
 
+# Activ and metal fill of the routed partition, so far a trial beside the GDS that sign-off reads
+$(CARRIER_FINAL)/dfr_carrier_filled.gds: $(CARRIER_FINAL)/dfr_carrier.gds flow/metal_fill.py
+	@klayout -b -r flow/metal_fill.py -rd input=$< -rd output=$@ > $(BUILD)/dfr_carrier/logs/metal_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/dfr_carrier/logs/metal_fill.log; exit 1; }
+
+.PHONY: carrier-fill-trial
+carrier-fill-trial: $(CARRIER_FINAL)/dfr_carrier_filled.gds
+
 .PHONY: carrier-final
 carrier-final: $(CARRIER_FINAL)/dfr_carrier.def $(CARRIER_FINAL)/dfr_carrier.v $(CARRIER_FINAL)/dfr_carrier.gds \
   $(BUILD)/dfr_carrier/routed.png

@@ -209,6 +209,17 @@ partition's timing views.
      - 0 (sign-off drc, main deck)
      - 491,024
      - signoff_second_whole.rst
+   * - metal fill of the partition, trial
+     - dfr_carrier
+     - 55d9dca
+     - filled GDS, sign-off drc with density, lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off drc with density)
+     - 455,774
+     - carrier_metal_fill.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,

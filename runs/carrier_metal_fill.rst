@@ -64,6 +64,8 @@ With the filled GDS in the scratch configuration, ``signoff run --only drc,lvs``
 has the same geometry as the GDS that was checked.
 
 Not done yet: the filled GDS is not the one that the sign-off configuration, the top's merge and
-the whole runs read, and the top's own area has no fill. Activ is only 0.64 points over its
+the whole runs read, and the top's own area has no fill. It cannot go into the top as it is: the
+top's TopMetal2 straps cross every partition, so the partition's TopMetal2 fill would sit under
+them. At the top, TopMetal2 fill has to come from the top's own fill, around its straps. Activ is only 0.64 points over its
 minimum, because Activ fill can go only outside cell and macro outlines. Timing does not see the
 fill, since parasitics are extracted from the DEF, which matters most for Metal5 and TopMetal2.

@@ -269,7 +269,30 @@
     return opts;
   endfunction
 
+  // The body of the last frame queued for a carrier takes the header of another code from the
+  // given symbol of the frame on
+  task automatic embed_header(input int carrier, input int offset, input int modcod, input bit short_frame);
+    bit [17:0] seed_a;
+    bit [17:0] seed_b;
+    byte header_i[$];
+    byte header_q[$];
+    int start;
+    dfr_frame_opts_t opts;
+    opts = dfr_default_opts();
+    opts.noise_amp = noise[carrier];
+    opts.noise_seed = data_seed * 7 + 3;
+    dfr_stimulus::seeds(tx_code[carrier], seed_a, seed_b);
+    dfr_stimulus::frame(modcod, short_frame, 1'b0, amplitude[carrier], seed_a, seed_b, data_seed, opts,
+                         header_i, header_q);
+    start = streams[carrier].stream_i.size() - streams[carrier].lengths[$] + offset;
+    for (int k = 0; k < HDR_SYMBOLS; k++) begin
+      streams[carrier].stream_i[start + k] = header_i[k];
+      streams[carrier].stream_q[start + k] = header_q[k];
+    end
+  endtask
+
   task automatic test_codes();
+    int found_before;
     start_up();
     paused_car_write(3, CAR_PLSC_THRESH, 32'hC0);
     paused_car_write(1, CAR_SOF_THRESH, {16'h0, 8'd191, SOF_THRESH_RUN[7:0]});  // energy floor 764
@@ -327,12 +350,33 @@
     add_frame(3, 30, 1'b0, 1'b0);
     add_frame(3, 25, 1'b1, 1'b0);
     add_frame(3, 24, 1'b1, 1'b0);
+
+    // Carrier 0 ends with a frame of 60 slots that carries the header of a dummy frame at slot 10.
+    // It is queued last, so the frames above keep their data and noise.
+    add_frame(0, 12, 1'b1, 1'b0);
+    embed_header(0, HDR_SYMBOLS + 10 * SLOT_SYMBOLS, 0, 1'b0);
+
     while (streams[3].frames_started < 8 || streams[3].position < 36)
       @(posedge clk);
     car_write(3, CAR_CTRL, 32'h0);
     car_write(3, CAR_CTRL, 32'h1);
     $display("carrier 3 enabled again at symbol %0d of the bare header", streams[3].position);
+
+    // Carrier 0 is disabled and enabled again shortly before the inner header, which the detector
+    // then finds. Its decode is ignored without an event, and the outer frame keeps its 60 slots.
+    while (streams[0].frames_started < 7 || streams[0].position < HDR_SYMBOLS + 10 * SLOT_SYMBOLS - 60)
+      @(posedge clk);
+    streams[0].running = 1'b0;
+    clocks(120);
+    car_write(0, CAR_CTRL, 32'h0);
+    car_write(0, CAR_CTRL, 32'h1);
+    clocks(4);
+    streams[0].running = 1'b1;
+    found_before = streams[0].model.cnt_sof;
     finish_traffic(1'b1, 1'b0);
+    if (streams[0].model.cnt_sof != found_before + 1)
+      fail($sformatf("carrier 0: the model found %0d starts of frame after the enable, expected the inner header alone",
+                     streams[0].model.cnt_sof - found_before));
     for (int c = 0; c < CARRIERS; c++)
       $display("carrier %0d: model counts dummy %0d unsupported %0d weak %0d lock lost %0d", c,
                streams[c].model.cnt_dummy, streams[c].model.cnt_unsupported, streams[c].model.cnt_weak,
@@ -450,6 +494,19 @@
     for (int c = 0; c < CARRIERS; c++)
       add_frame(c, pick(18, 28), 1'b1, pick(0, 1));
     finish_traffic(1'b1, 1'b0);
+
+    // A frame of three slots held after 244 words. The engine reads 16 words past the last
+    // handshake, to word 259, so its first slot is free again while the port waits.
+    set_gaps(0);
+    set_ready_all(2, 0);
+    delivered[1] = board.matched[1];
+    add_frame(1, 26, 1'b1, 1'b0);
+    wait_port_of(1, port_first);
+    allow(port_first, 244);
+    clocks(400);
+    reg_expect(car_address(1, CAR_STATUS), 32'h0FC, 32'(30 << 2), "carrier 1 STATUS with a drain held past a slot end");
+    set_ready_all(0, 100);
+    wait_delivered(1, delivered[1] + 1, 2000);
   endtask
 
   task automatic wait_quiet_sources(input int limit);

@@ -87,3 +87,7 @@ A clean clone of c729d83, built with ``.ci/run`` and then ``make carrier-final c
 top-final`` from an empty build folder, gave DEF and netlist files identical to the ones signed
 off here, and GDS files with the same geometry (compared with KLayout's layout diff; the files
 differ only in their time stamps). ``.ci/run`` passed in 24.5 minutes on d638029.
+
+The testbench of e26db30 adds a dummy header inside a long frame (codes) and a drain held past a
+slot end (ports). The partition's mutants then catch 29 of 30 (96.7%), and the bench and gate-level
+runs pass at both levels, with 35 s of simulation.

@@ -197,6 +197,10 @@ inside the self-checking top-level testbench. The testbench streams DVB-S2 frame
 frame builder into all four carriers and checks every word and descriptor that leaves the decoder
 ports against the model. Its twelve runs are listed in the design review, with the finding that
 each covers. The sign-off command runs them on the RTL and the netlists, with coverage and mutants.
+The SRAM macros are simulated with the testbench's own model, which behaves as the kit's
+functional model and can hold cells of one word of one bank stuck. The ``tap`` run uses it for
+its complete BIST run, with bits 12, 14 and 45 of address 1717 of macro 15 stuck at 1, and
+expects exactly that macro, address and bit 12 in BIST_STATUS and MBIST_STATUS.
 
 RTL freeze
 ----------

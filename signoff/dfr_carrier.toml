@@ -8,6 +8,7 @@ gds = "build/dfr_carrier/final/dfr_carrier.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["tb/dfr_sram_model.sv"]
 
 # Modes
 [[mode]]

@@ -10,6 +10,7 @@ gds = "build/dfr_top/final/dfr_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["tb/dfr_sram_model.sv"]
 
 # The kit's extra DRC rules ran out of memory on the whole top (24 GB for one of the six tiles'
 # decks, killed); a release of a design over 10,000 cells leaves them out too.

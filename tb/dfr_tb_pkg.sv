@@ -202,4 +202,21 @@ package dfr_tb_pkg;
 
   endclass
 
+  // Stuck SRAM cells, read by the SRAM model. Every bank registers its instance path at time 0.
+  // A test picks one bank, whose cells are stuck only while sram_fault_on is 1.
+  string                  sram_paths[$];
+  int                     sram_fault_bank = -1;
+  bit                     sram_fault_on = 1'b0;
+  logic [BANK_ADDR_W-1:0] sram_fault_address = '0;
+  logic [WORD_W-1:0]      sram_fault_mask = '0;
+  logic [WORD_W-1:0]      sram_fault_value = '0;
+  longint                 sram_fault_reads = 0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int k = 0; k + part.len() <= text.len(); k++)
+      if (text.substr(k, k + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
 endpackage

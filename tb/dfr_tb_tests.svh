@@ -108,6 +108,43 @@
     end
   endtask
 
+  // Stuck cells in one bank, found by its carrier and bank in the instance path. The netlists
+  // escape the partition's flattened instance names, so only those two parts are matched.
+  task automatic sram_fault_plant(input int carrier, input int bank, input logic [BANK_ADDR_W-1:0] address,
+                                  input logic [WORD_W-1:0] mask, input logic [WORD_W-1:0] value);
+    string carrier_part;
+    string bank_part;
+    int found[$];
+    carrier_part = $sformatf("u_car%0d.", carrier);
+    bank_part = $sformatf("g_bank[%0d]", bank);
+    sram_fault_bank = -1;
+    foreach (sram_paths[k])
+      if (contains(sram_paths[k], carrier_part) && contains(sram_paths[k], bank_part))
+        found.push_back(k);
+    if (found.size() != 1) begin
+      foreach (found[k])
+        $display("SRAM bank %s matches", sram_paths[found[k]]);
+      fail($sformatf("%0d of %0d SRAM banks match carrier %0d bank %0d, expected exactly one", found.size(),
+                     sram_paths.size(), carrier, bank));
+      return;
+    end
+    $display("SRAM cells stuck in %s: address %0d, bits %016h at %016h", sram_paths[found[0]], address, mask,
+             value & mask);
+    sram_fault_bank = found[0];
+    sram_fault_address = address;
+    sram_fault_mask = mask;
+    sram_fault_value = value;
+    sram_fault_reads = 0;
+    sram_fault_on = 1'b1;
+  endtask
+
+  task automatic sram_fault_remove();
+    sram_fault_on = 1'b0;
+    if (sram_fault_bank >= 0 && sram_fault_reads == 0)
+      fail("the word with the stuck SRAM cells was never read");
+    sram_fault_bank = -1;
+  endtask
+
   task automatic check_tap_status(input logic [23:0] expected);
     logic [3:0] captured;
     logic [63:0] out;
@@ -1167,6 +1204,14 @@
   // tap: IDCODE, BYPASS, SCAN_CFG, and BIST across core and TAP resets
   //------------------------------------------------------------------
 
+  // Stuck cells for the complete BIST run of test_tap: bits 12, 14 and 45 of one word of macro 15
+  // read 1, so the run reports that word with bit 12
+  localparam int                     FAULT_CARRIER = 3;
+  localparam int                     FAULT_BANK    = 3;
+  localparam logic [BANK_ADDR_W-1:0] FAULT_ADDRESS = 11'd1717;
+  localparam logic [WORD_W-1:0]      FAULT_CELLS   = (64'd1 << 12) | (64'd1 << 14) | (64'd1 << 45);
+  localparam logic [23:0]            FAULT_STATUS  = {6'd12, FAULT_ADDRESS, 4'(4 * FAULT_CARRIER + FAULT_BANK), 3'b001};
+
   task automatic test_tap();
     logic [3:0] bypass_codes[6] = '{4'hF, 4'h0, 4'h5, 4'h6, 4'h9, 4'hE};
     logic [63:0] out;
@@ -1251,7 +1296,9 @@
     clocks(3000);
     reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a core reset in a run");
 
-    // A TAP reset, Test-Logic-Reset and a second request leave a run going
+    // A TAP reset, Test-Logic-Reset and a second request leave a run going. Macro 15 has its
+    // stuck cells from the request until the run is done.
+    sram_fault_plant(FAULT_CARRIER, FAULT_BANK, FAULT_ADDRESS, FAULT_CELLS, FAULT_CELLS);
     u_tap.shift_ir(IR_MBIST_RUN, captured);
     polls = 0;
     do begin
@@ -1270,13 +1317,15 @@
       reg_read(REG_BIST_STATUS, status);
       polls++;
     end while (!status[0] && polls < 10000);
-    if (status[2:0] !== 3'b011)
-      fail($sformatf("BIST_STATUS %08h at the end of a run across a TAP reset", status));
+    sram_fault_remove();
+    if (status !== 32'(FAULT_STATUS))
+      fail($sformatf("BIST_STATUS %08h at the end of a run across a TAP reset, expected %08h", status,
+                     32'(FAULT_STATUS)));
     if (cycle - started > BIST_RUNNING_CYCLES + 100)
       fail($sformatf("the run took %0d cycles; a second request must not extend it", cycle - started));
     clocks(2000);
-    reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h3, "BIST_STATUS long after the run");
-    check_tap_status(24'h3);
+    reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'(FAULT_STATUS), "BIST_STATUS long after the run");
+    check_tap_status(FAULT_STATUS);
 
     // The next request after a finished run starts a new one, which a core reset then stops
     u_tap.shift_ir(IR_MBIST_RUN, captured);

@@ -639,6 +639,38 @@ test-netlist-sims:
 	if [ -n "$$failed" ]; then echo "spoiled inputs not rejected:$$failed"; exit 1; fi; \
 	echo "every netlist simulation rejects its spoiled input"
 
+# The testbench's SRAM model against the kit's functional model
+# Sign-off's simulations use the testbench's model, which can hold cells stuck. With no cell stuck,
+# both must give the same read data in every cycle of random accesses through both ports.
+SRAM_MODEL_CHECK := $(BUILD)/tests/sram_model
+SRAM_MODEL_BENCH := rtl/dfr_pkg.sv tb/dfr_model_pkg.sv tb/dfr_tb_pkg.sv
+.PHONY: check-sram-model test-check-sram-model
+
+define sram_lockstep
+	@mkdir -p $(SRAM_MODEL_CHECK)
+	@$(call run_netlist_sim,dfr_sram_model_tb,$(SRAM_MODEL_BENCH) $(1) $(SRAM_CORE_MODEL) \
+	  tests/sram_model/dfr_sram_model_tb.sv,) > $(2) 2>&1; echo "exit $$?" >> $(2)
+endef
+
+check-sram-model:
+	$(call sram_lockstep,tb/dfr_sram_model.sv,$(SRAM_MODEL_CHECK)/lockstep.txt)
+	@grep -E "^(sram model|FAIL)" $(SRAM_MODEL_CHECK)/lockstep.txt
+	@grep -q "^exit 0$$" $(SRAM_MODEL_CHECK)/lockstep.txt && grep -q "^sram model lockstep: passed" $(SRAM_MODEL_CHECK)/lockstep.txt
+
+# A model whose read during a write returns the old word, not the one written
+test-check-sram-model:
+	@mkdir -p $(SRAM_MODEL_CHECK)
+	@sed 's/read_word <= (memory\[address\] & ~mask) | (data & mask);/read_word <= memory[address];/' \
+	  tb/dfr_sram_model.sv > $(SRAM_MODEL_CHECK)/spoiled_model.sv
+	@! cmp -s tb/dfr_sram_model.sv $(SRAM_MODEL_CHECK)/spoiled_model.sv || { echo "the spoiled model is unchanged"; exit 1; }
+	$(call sram_lockstep,$(SRAM_MODEL_CHECK)/spoiled_model.sv,$(SRAM_MODEL_CHECK)/spoiled.txt)
+	@if grep -q "^sram model lockstep: passed" $(SRAM_MODEL_CHECK)/spoiled.txt; then \
+	  echo "the lockstep passed a spoiled model"; exit 1; fi
+	@grep -q "^FAIL sram model lockstep" $(SRAM_MODEL_CHECK)/spoiled.txt || \
+	  { echo "the lockstep failed for another reason"; tail -5 $(SRAM_MODEL_CHECK)/spoiled.txt; exit 1; }
+	@grep "^FAIL sram model" $(SRAM_MODEL_CHECK)/spoiled.txt
+	@echo "the lockstep rejects the spoiled model"
+
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows
 # every fault, and the target fails if any step did. The top is judged early on its synthesized
@@ -649,7 +681,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage
 CI_TOP_SIGNOFF_CHECKS := $(CI_SIGNOFF_CHECKS),mutants
 CI_OUT := $(BUILD)/signoff/ci
 TOP_EARLY_INPUT := $(BUILD)/dfr_top/synth/dfr_top.v
-CI_STEPS := ci-function dfr_carrier-global_place carrier check-floorplan test-check-floorplan \
+CI_STEPS := ci-function check-sram-model test-check-sram-model dfr_carrier-global_place carrier check-floorplan test-check-floorplan \
   equiv-carrier test-equiv-carrier ci-early-carrier carrier-views ci-early-top
 
 .PHONY: ci ci-tools ci-function ci-signoff-carrier ci-signoff-top ci-early-carrier ci-early-top

@@ -209,6 +209,28 @@ partition's timing views.
      - 0 (sign-off drc, main deck)
      - 491,024
      - signoff_second_whole.rst
+   * - third whole sign-off, partition (new machine, stuck SRAM cells in the testbench)
+     - dfr_carrier
+     - 39f540b, 735a34f
+     - GDS, whole sign-off, PASS both
+     - +0.779 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 455,774
+     - signoff_third_whole.rst
+   * - third whole sign-off, top (new machine, stuck SRAM cells in the testbench)
+     - dfr_top
+     - 39f540b, 735a34f
+     - GDS, whole sign-off, OPEN (tap_tdo only at 735a34f)
+     - -1.001 (tap_tdo, scan modes); +1.181 func
+     - -1.001
+     - +0.072 (sign-off)
+     - 0
+     - 0 (sign-off drc, main deck)
+     - 491,024
+     - signoff_third_whole.rst
    * - metal fill of the partition, trial
      - dfr_carrier
      - 55d9dca
@@ -225,5 +247,5 @@ Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to deta
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
 fill 8 s, GDS merge 25 s. The partition takes about 1.5 minutes from synthesis to its views.
 
-The whole sign-off runs of both levels are recorded in signoff_first_whole.rst and
-signoff_second_whole.rst.
+The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
+signoff_second_whole.rst and signoff_third_whole.rst.

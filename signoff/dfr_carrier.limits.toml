@@ -25,3 +25,9 @@ name = "*"
 modes = ["scan_shift", "scan_capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+# Outline: four 2048x64 banks and the standard cells at 52% utilization of the core less the
+# banks (1.97 mm2 of banks and about 0.46 mm2 of cells)
+[[goal]]
+figure = "die_area_um2"
+max = 2850000

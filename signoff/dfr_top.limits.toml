@@ -56,10 +56,19 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The TAP is operated in the functional and BIST modes. In scan shift and capture it only holds
+# SCAN_CFG and shifts no data register, so TDO, which IEEE 1149.1 launches at the falling edge
+# of tck, carries nothing there; its inputs keep their budget in every mode.
 [[timing.port]]
 name = "tap_*"
+modes = ["func", "mbist"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "scan_*"
@@ -84,3 +93,9 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 48000
+
+# Outline: an L of side three partitions and two 40 um channels (S = 5,147 um), less its
+# northeast quarter; die_area_um2 is its bounding box, S squared.
+[[goal]]
+figure = "die_area_um2"
+max = 26510000

@@ -78,6 +78,14 @@ input_ns = [0.0, 4.7]
 name = "hresetn"
 input_ns = [0.0, 10.0]
 
+# In the scan modes the TAP only holds SCAN_CFG, with tck held or the TAP in Run-Test/Idle, so
+# TDO carries nothing there. The tester strobes it with every other output of those modes, at the
+# scan ports' 16 ns.
+[[timing.port]]
+name = "tap_tdo"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 16.0]
+
 [[timing.port]]
 name = "trst_n"
 modes = ["scan_shift", "scan_capture"]

@@ -293,7 +293,138 @@ handoff: $(HANDOFF_FILES) top-final
 	@cp -r constraints/dfr_top constraints/dfr_carrier $(HANDOFF)/constraints/
 	@cp $(BUILD)/dfr_top/reports/scan_chains.txt $(HANDOFF)/scan_chains.txt
 	@cp $(BUILD)/dfr_carrier/reports/scan_chains.txt $(HANDOFF)/scan_chains_dfr_carrier.txt
+	@cp doc/integration.rst $(addprefix doc/,$(DOC_TABLES)) doc/scan_definition.rst $(HANDOFF)/
 	@echo "hand-off views in $(HANDOFF)"
+
+# Integration documents
+# Each generator writes its tables into build/docs from the final layout, netlists, chain files
+# and sign-off reports, and fails on an input that is missing or that it cannot read. The
+# committed copies in doc/ must match: check-docs shows every difference, so a changed DEF,
+# netlist, chain file or sign-off run shows up there.
+DOCS_OUT := $(BUILD)/docs
+SIGNOFF_OUT := $(BUILD)/signoff
+DOC_TABLES := integration_pins.rst integration_pin_summary.rst integration_supply.rst \
+  integration_clock_gating.rst scan_definition_chains.rst
+DOC_PYTHON := python3
+
+pins_by_edge = $(DOC_PYTHON) scripts/pins_by_edge.py --def $(1) --source-name $(TOP_FINAL)/dfr_top.def \
+  --out $(2)/integration_pins.rst --summary $(2)/integration_pin_summary.rst
+supply_taps = $(DOC_PYTHON) scripts/supply_taps.py --config signoff/dfr_top.toml --ir-dir $(1) \
+  --top-report $(SIGNOFF_OUT)/dfr_top/report.json --partition-report $(SIGNOFF_OUT)/dfr_carrier/report.json \
+  --out $(2)/integration_supply.rst
+scan_definition = $(DOC_PYTHON) scripts/scan_definition.py --top $(1) --partition $(CARRIER_CHAINS) \
+  --out $(2)/scan_definition_chains.rst
+clock_gating = $(DOC_PYTHON) scripts/clock_gating.py --lef $(CELL_LEF) --top $(TOP_FINAL)/dfr_top.v --partition $(1) \
+  --out $(2)/integration_clock_gating.rst
+
+.PHONY: docs doc-pins doc-supply doc-scan doc-clock-gating check-docs \
+  check-doc-pins check-doc-supply check-doc-scan check-doc-clock-gating
+
+doc-pins:
+	@mkdir -p $(DOCS_OUT)
+	@$(call pins_by_edge,$(TOP_FINAL)/dfr_top.def,$(DOCS_OUT))
+
+doc-supply:
+	@mkdir -p $(DOCS_OUT)
+	@$(call supply_taps,$(SIGNOFF_OUT)/dfr_top/ir,$(DOCS_OUT))
+
+doc-scan:
+	@mkdir -p $(DOCS_OUT)
+	@$(call scan_definition,$(TOP_CHAINS),$(DOCS_OUT))
+
+doc-clock-gating:
+	@mkdir -p $(DOCS_OUT)
+	@$(call clock_gating,$(CARRIER_FINAL)/dfr_carrier.v,$(DOCS_OUT))
+
+docs: doc-pins doc-supply doc-scan doc-clock-gating
+
+# Generated tables $(2) of target $(1) against the committed ones
+define compare_docs
+	@$(MAKE) --no-print-directory $(1)
+	@status=0; \
+	for table in $(2); do \
+	  if diff -u doc/$$table $(DOCS_OUT)/$$table > $(DOCS_OUT)/$$table.diff; then \
+	    echo "PASS doc/$$table matches its inputs"; \
+	  else \
+	    echo "FAIL doc/$$table differs from $(DOCS_OUT)/$$table"; head -40 $(DOCS_OUT)/$$table.diff; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+check-doc-pins:
+	$(call compare_docs,doc-pins,integration_pins.rst integration_pin_summary.rst)
+
+check-doc-supply:
+	$(call compare_docs,doc-supply,integration_supply.rst)
+
+check-doc-scan:
+	$(call compare_docs,doc-scan,scan_definition_chains.rst)
+
+check-doc-clock-gating:
+	$(call compare_docs,doc-clock-gating,integration_clock_gating.rst)
+
+check-docs:
+	@failed=""; \
+	for check in check-doc-pins check-doc-supply check-doc-scan check-doc-clock-gating; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "documents out of date:$$failed"; exit 1; fi; \
+	echo "documents: every generated table matches"
+
+# Spoiled inputs on which the generators and the comparison must fail
+DOCS_CASES := $(BUILD)/tests/docs
+.PHONY: test-docs test-doc-pins test-doc-supply test-doc-scan test-doc-clock-gating
+
+# Generator command $(1) must fail with a message that holds $(2), into log $(3)
+define doc_case
+	@if $(1) > $(3) 2>&1; then echo "the generator passed a spoiled input: $(1)"; exit 1; fi
+	@grep -q "$(2)" $(3) || { echo "the generator failed for another reason"; tail -5 $(3); exit 1; }
+	@grep "error" $(3)
+endef
+
+# tap_tdo moved along the edge must show in the comparison, and a pin without placement must stop
+# the generator.
+test-doc-pins:
+	@mkdir -p $(DOCS_CASES)/moved_pin
+	@tests/cases/doc_pins/move_pin.sh $(TOP_FINAL)/dfr_top.def $(DOCS_CASES)/moved_pin.def
+	@$(call pins_by_edge,$(DOCS_CASES)/moved_pin.def,$(DOCS_CASES)/moved_pin) > $(DOCS_CASES)/moved_pin.log 2>&1 \
+	  || { echo "the generator failed on the moved pin"; tail -5 $(DOCS_CASES)/moved_pin.log; exit 1; }
+	@if diff -u doc/integration_pins.rst $(DOCS_CASES)/moved_pin/integration_pins.rst > $(DOCS_CASES)/moved_pin.diff; then \
+	  echo "the comparison passed a moved pin"; exit 1; fi
+	@grep -A3 "^-.*tap_tdo" $(DOCS_CASES)/moved_pin.diff | head -4
+	@grep -q "^+     - 1714.08" $(DOCS_CASES)/moved_pin.diff || { echo "the comparison missed tap_tdo"; exit 1; }
+	@tests/cases/doc_pins/drop_placement.sh $(TOP_FINAL)/dfr_top.def $(DOCS_CASES)/unplaced_pin.def
+	$(call doc_case,$(call pins_by_edge,$(DOCS_CASES)/unplaced_pin.def,$(DOCS_CASES)),pin scan_en: no direction$(comma) placement or shape,$(DOCS_CASES)/unplaced_pin.log)
+	@echo "pins_by_edge and its comparison reject the spoiled DEFs"
+
+# A current file that has lost one segment at a tap leaves the taps short of the block's current.
+test-doc-supply:
+	@tests/cases/doc_supply/drop_segment.sh $(SIGNOFF_OUT)/dfr_top/ir $(DOCS_CASES)/short_current
+	$(call doc_case,$(call supply_taps,$(DOCS_CASES)/short_current,$(DOCS_CASES)),VDD: the taps carry,$(DOCS_CASES)/short_current.log)
+	@echo "supply_taps rejects the current file with a segment missing"
+
+# A chain file that lists one flop fewer than its segment holds
+test-doc-scan:
+	@mkdir -p $(DOCS_CASES)
+	@tests/cases/doc_scan/drop_flop.sh $(TOP_CHAINS) $(DOCS_CASES)/dropped_flop.txt
+	$(call doc_case,$(call scan_definition,$(DOCS_CASES)/dropped_flop.txt,$(DOCS_CASES)),chain 2 has a segment of 341 flops with 340 flop records,$(DOCS_CASES)/dropped_flop.log)
+	@echo "scan_definition rejects the short chain file"
+
+# A flop whose clock pin hangs on an undriven net
+test-doc-clock-gating:
+	@mkdir -p $(DOCS_CASES)
+	@tests/cases/doc_clock_gating/float_clock.sh $(CARRIER_FINAL)/dfr_carrier.v $(DOCS_CASES)/floating_clock.v
+	$(call doc_case,$(call clock_gating,$(DOCS_CASES)/floating_clock.v,$(DOCS_CASES)),clock net floating_clock has no driver,$(DOCS_CASES)/floating_clock.log)
+	@echo "clock_gating rejects the floating clock"
+
+test-docs:
+	@failed=""; \
+	for test in test-doc-pins test-doc-supply test-doc-scan test-doc-clock-gating; do \
+	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spoiled inputs not rejected:$$failed"; exit 1; fi; \
+	echo "every generator rejects its spoiled input"
 
 # Equivalence of the placed partition with the RTL
 # The netlist is the placed database's, with the scan flops swapped in and the chains stitched.

@@ -182,8 +182,8 @@ Sixteen scan chains run from ``scan_in[k]`` through a sixteenth of the top's sca
 latch, a quarter of partition k div 4's flops and out to ``scan_out[k]``. The stitch orders each
 segment by placement and puts a lockup latch (sg13g2_dllrq_1) at every change of clock tree or
 domain. The chains hold 1,513 or 1,514 scan cells each (build of 55d9dca). The TAP and its data
-registers stay off the chains, because they hold the scan configuration. The scan-chain definition is written with the layout, with
-the test-mode rules of the integration notes.
+registers stay off the chains, because they hold the scan configuration. The Scan-chain definition gives the chains, generated
+from the layout's chain files, and the test-mode rules.
 
 Memory BIST runs March C- with a solid and a checkerboard background, ascending and descending, then
 an address-in-data pass, on all sixteen banks in parallel through their BIST ports. A run takes

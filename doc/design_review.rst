@@ -35,7 +35,9 @@ Ordinary operation
      - MBIST_RUN quiesces the core first (carriers closed, open frames dropped and counted, dispatch
        stopped, engines idle, port FIFOs empty). Enables are held low around every A_BIST_EN change,
        and the buffer state is reinitialised after the run.
-     - ``bist_traffic``: BIST in mid-traffic, no unexpected port word, traffic resumed and checked.
+     - ``bist_traffic``: BIST in mid-traffic with a drain at a port, carriers quiesced, no port word
+       during the run, every slot free and every dropped frame counted. ``mbist``: traffic resumed
+       and checked after a complete run.
    * - O3
      - With ready low after frame A's last read, dispatch could grant frame B to the same port while A's
        tail sat in the FIFO, so the sideband changed under A and B's credits overflowed the FIFO.

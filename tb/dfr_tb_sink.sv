@@ -88,7 +88,7 @@ module dfr_tb_sink
   always @(posedge clk or negedge rst_n) begin
     if (rst_n !== 1'b1) begin
       forget();
-      #1 ready = pick_ready(1'b0);
+      ready <= pick_ready(1'b0);
     end else if (reset_seen) begin
       // Grant marker: the sideband is loaded at the grant
       if (desc !== last_desc) begin
@@ -138,7 +138,7 @@ module dfr_tb_sink
       held_data = data;
       held_last = last;
 
-      #1 ready = pick_ready(valid && last);
+      ready <= pick_ready(valid && last);
     end
   end
 

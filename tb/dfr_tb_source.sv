@@ -17,7 +17,8 @@ module dfr_tb_source
     sym_q = '0;
   end
 
-  // Drive after the clock edge, so the top samples a stable value
+  // Driven with nonblocking assignments, so the top samples the new symbol at the next edge.
+  // A delayed drive would cost the simulator a time step of its own in every cycle.
   always @(posedge clk) begin
     byte next_i;
     byte next_q;
@@ -25,11 +26,10 @@ module dfr_tb_source
     sending = 1'b0;
     if (stream != null)
       sending = stream.next(next_i, next_q);
-    #1;
-    valid = sending;
+    valid <= sending;
     if (sending) begin
-      sym_i = next_i;
-      sym_q = next_q;
+      sym_i <= next_i;
+      sym_q <= next_q;
     end
   end
 

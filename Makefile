@@ -497,7 +497,7 @@ CARRIER_CHAINS := $(BUILD)/dfr_carrier/reports/scan_chains.txt
 TOP_CHAINS := $(BUILD)/dfr_top/reports/scan_chains.txt
 
 .PHONY: check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
-  check-scan-wiring-carrier check-scan-wiring-top check-utilization check-channels
+  check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels
 
 # Hold buffers, on the routed levels
 check-hold-buffers-carrier: $(CARRIER_ROUTED)
@@ -513,12 +513,22 @@ check-scan-chains-carrier: $(CARRIER_FINAL)/dfr_carrier.v
 check-scan-chains-top:
 	$(call project_check,check_scan_chains,dfr_top,$(TOP_NETLIST),CHAIN_FILE=$(TOP_CHAINS) PARTITION_SCAN_CHAINS=$(CARRIER_CHAINS))
 
-# Scan wiring, routed or else estimated from placement
+# Scan wiring, routed or else estimated, measured on each level and held to its limit over the
+# whole block, which counts every partition instance
+CARRIER_WIRING := $(BUILD)/dfr_carrier/reports/check_scan_wiring.txt
+TOP_WIRING := $(BUILD)/dfr_top/reports/check_scan_wiring.txt
+
 check-scan-wiring-carrier: $(CARRIER_ROUTED)
 	$(call project_check,check_scan_wiring,dfr_carrier,$<)
 
 check-scan-wiring-top:
 	$(call project_check,check_scan_wiring,dfr_top,$(TOP_LATEST))
+
+# Reads the two levels' reports as they are, so run the two checks above first.
+check-scan-wiring-block:
+	@tclsh scripts/check_scan_wiring_block.tcl $(CARRIER_WIRING) $(TOP_WIRING) > $(BUILD)/dfr_top/reports/check_scan_wiring_block.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/dfr_top/reports/check_scan_wiring_block.txt; \
+	  test $$status -eq 0 && grep -q "^check_scan_wiring_block: passed" $(BUILD)/dfr_top/reports/check_scan_wiring_block.txt
 
 # Partition utilization and the channels between the partitions
 check-utilization: $(CARRIER_ROUTED)
@@ -575,7 +585,8 @@ flat-timing-top:
 
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
-  check-scan-wiring-carrier check-scan-wiring-top check-utilization check-channels flat-timing-carrier flat-timing-top
+  check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
+  flat-timing-carrier flat-timing-top
 
 .PHONY: project-checks
 project-checks:
@@ -598,9 +609,25 @@ test-check-hold-buffers: $(CARRIER_ROUTED)
 test-check-scan-chains: $(CARRIER_FINAL)/dfr_carrier.v
 	$(call check_case,check_scan_chains,cut_chain,dfr_carrier,$<,FAIL file_chain_2,CHAIN_FILE=$(CARRIER_CHAINS))
 
-# Every flop with a buffer of its own on the scan output, estimated on the placed partition
-test-check-scan-wiring: $(CARRIER_PLACED).odb
-	$(call check_case,check_scan_wiring,buffer_scan_outputs,dfr_carrier,$<,FAIL scan_wiring)
+# The routed partition with its chains in a random order, their nets estimated, beside the top's
+# own figures: the whole block must fail.
+SCAN_WIRING_CASE := $(BUILD)/dfr_carrier/tests/shuffle_chains
+test-check-scan-wiring: $(CARRIER_ROUTED)
+	@test -e $(TOP_WIRING) || { echo "FAIL test-check-scan-wiring: $(TOP_WIRING) does not exist"; exit 1; }
+	@mkdir -p $(dir $(SCAN_WIRING_CASE))
+	@$(call run_on_layout,dfr_carrier,$<,tests/cases/check_scan_wiring/shuffle_chains.tcl,SCRIPTS_DIR=scripts \
+	  CASE_OUTPUT=$(SCAN_WIRING_CASE).odb) > $(SCAN_WIRING_CASE).log 2>&1 || { tail -20 $(SCAN_WIRING_CASE).log; exit 1; }
+	@grep "^shuffled" $(SCAN_WIRING_CASE).log
+	@$(call run_on_layout,dfr_carrier,$(SCAN_WIRING_CASE).odb,scripts/check_scan_wiring.tcl,REPORT_DIR=$(dir $(SCAN_WIRING_CASE))) \
+	  > $(SCAN_WIRING_CASE).txt 2>&1 || { tail -20 $(SCAN_WIRING_CASE).txt; exit 1; }
+	@grep -q "^scan_wiring .* steiner_links=[1-9]" $(SCAN_WIRING_CASE).txt || { echo "the shuffled chains were not estimated"; exit 1; }
+	@grep -E "^(scan wire|  steiner|PASS)" $(SCAN_WIRING_CASE).txt
+	@if tclsh scripts/check_scan_wiring_block.tcl $(SCAN_WIRING_CASE).txt $(TOP_WIRING) > $(SCAN_WIRING_CASE)_block.txt 2>&1; then \
+	  echo "check_scan_wiring_block passed the shuffled chains"; exit 1; fi
+	@grep -q "^FAIL scan_wiring_block: .* of the block's signal wire" $(SCAN_WIRING_CASE)_block.txt \
+	  || { echo "check_scan_wiring_block failed for another reason"; cat $(SCAN_WIRING_CASE)_block.txt; exit 1; }
+	@grep -E "^(dfr_|FAIL)" $(SCAN_WIRING_CASE)_block.txt
+	@echo "check_scan_wiring_block rejects the shuffled chains"
 
 # A partition with 58% of its free core in cells
 test-check-utilization: $(CARRIER_ROUTED)

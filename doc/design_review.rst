@@ -142,8 +142,9 @@ Budgets
      - Scan wiring may exceed 4% of signal wire.
      - risk
      - Placement-ordered stitching.
-     - Scan-wire check on the routed levels: 0.76% in the partition, 3.42% at the top. It counts only
-       nets that carry nothing but scan data.
+     - Scan-wire check on the routed levels, over the whole block with the partition counted four
+       times: 4.26%, still open (runs/scan_wiring_block.rst). It counts the routed branch that only
+       the scan input uses on every link.
 
 Second reading
 --------------

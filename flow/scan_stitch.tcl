@@ -325,13 +325,9 @@ foreach item $ranked {
 }
 
 # Nearest-neighbour walk over the units from point x y, which takes every unit of a clock before
-# it moves on to the next. A backward walk enters each unit at its last flop. It returns the
-# wire it takes, the point where it ends and the clock and units of each segment.
-proc walk {left x y backward} {
-  set wire 0
+# it moves on to the next. It returns the clock and units of each segment.
+proc walk {left x y} {
   set segments {}
-  set enter [expr {$backward ? "end" : 0}]
-  set leave [expr {$backward ? 0 : "end"}]
   while {[llength $left]} {
     set clock ""
     set order {}
@@ -341,7 +337,7 @@ proc walk {left x y backward} {
       set index 0
       foreach unit $left {
         if {$clock eq "" || $::domain([lindex $unit 0]) eq $clock} {
-          lassign [centre [lindex $unit $enter]] ux uy
+          lassign [centre [lindex $unit 0]] ux uy
           set distance [expr {abs($ux - $x) + abs($uy - $y)}]
           if {$distance < $best_distance} {
             set best $index
@@ -355,17 +351,191 @@ proc walk {left x y backward} {
       set left [lreplace $left $best $best]
       set clock $::domain([lindex $unit 0])
       lappend order $unit
-      set wire [expr {$wire + $best_distance}]
-      lassign [centre [lindex $unit $leave]] x y
+      lassign [centre [lindex $unit end]] x y
     }
     lappend segments $clock $order
   }
-  return [list $wire $x $y $segments]
+  return $segments
+}
+
+# Two-opt
+# The walk leaves crossings and long jumps back at its end. A path between its fixed first and
+# last point is improved by reversing runs of units while that shortens it, trying only the moves
+# that join a unit to one of its nearest neighbours. A unit is entered at its first flop and left
+# at its last, also in a reversed run. Each place is a list {x y exits}: the point where the
+# chain enters it and the points that its output net already reaches. The wire from a to b is
+# taken as the distance from the nearest exit of a to the entry of b, since the scan input of b
+# can branch off the output net of a there. It returns the new order of the inner places, as
+# indices into the list.
+proc step {a b} {
+  upvar 1 place place
+  lassign $place($b) bx by
+  set best inf
+  foreach {x y} [lindex $place($a) 2] {
+    set best [expr {min($best, abs($x - $bx) + abs($y - $by))}]
+  }
+  return $best
+}
+
+proc untangle {places {neighbours 10} {passes 50}} {
+  set count [llength $places]
+  set inner [expr {$count - 2}]
+  set index 0
+  foreach item $places {
+    set place($index) $item
+    incr index
+  }
+  if {$inner < 3} {
+    return [lrange [lsearch -all $places *] 1 end-1]
+  }
+
+  # Nearest units after and before each place, the ends included, so that a run can also be
+  # reversed onto either end of the path
+  for {set item 0} {$item < $count} {incr item} {
+    set after {}
+    set before {}
+    for {set other 1} {$other <= $inner} {incr other} {
+      if {$other == $item} continue
+      lappend after [list $other [step $item $other]]
+      lappend before [list $other [step $other $item]]
+    }
+    set next_near($item) [lmap pair [lrange [lsort -integer -index 1 $after] 0 $neighbours-1] {lindex $pair 0}]
+    set previous_near($item) [lmap pair [lrange [lsort -integer -index 1 $before] 0 $neighbours-1] {lindex $pair 0}]
+  }
+
+  set tour {}
+  for {set item 0} {$item < $count} {incr item} {
+    lappend tour $item
+    set at($item) $item
+  }
+  set stale 1
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set improved 0
+    for {set first 0} {$first <= $inner} {incr first} {
+      # Running sums of the path forward and of every step taken backward
+      if {$stale} {
+        set forward {0}
+        set backward {0}
+        set total_forward 0
+        set total_backward 0
+        foreach a [lrange $tour 0 end-1] b [lrange $tour 1 end] {
+          lappend forward [incr total_forward [step $a $b]]
+          lappend backward [incr total_backward [step $b $a]]
+        }
+        set stale 0
+      }
+      set u [lindex $tour $first]
+      set v [lindex $tour $first+1]
+      set moves {}
+      foreach other $next_near($u) {
+        if {$at($other) > $first + 1} {
+          lappend moves [expr {$first + 1}] $at($other)
+        }
+      }
+      foreach other $previous_near($v) {
+        if {$at($other) < $first && $at($other) >= 1} {
+          lappend moves $at($other) $first
+        }
+      }
+      foreach {low high} $moves {
+        set before [lindex $tour $low-1]
+        set start [lindex $tour $low]
+        set end [lindex $tour $high]
+        set after [lindex $tour $high+1]
+        set change [expr {[step $before $end] + [step $start $after] - [step $before $start] - [step $end $after]
+          + [lindex $backward $high] - [lindex $backward $low] - [lindex $forward $high] + [lindex $forward $low]}]
+        if {$change < 0} {
+          set run [lreverse [lrange $tour $low $high]]
+          set tour [lreplace $tour $low $high {*}$run]
+          foreach item $run {
+            set at($item) $low
+            incr low
+          }
+          set improved 1
+          set stale 1
+          break
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return [lrange $tour 1 end-1]
+}
+
+# Cheapest insertion
+# The places go into the path one at a time, in the order given, each where it adds the least
+# wire. It returns the order of the inner places, as indices into the list.
+proc insert_all {places} {
+  set count [llength $places]
+  set index 0
+  foreach item $places {
+    set place($index) $item
+    incr index
+  }
+  set path [list 0 [expr {$count - 1}]]
+  for {set item 1} {$item < $count - 1} {incr item} {
+    set best inf
+    set position 0
+    set slot 1
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set added [expr {[step $a $item] + [step $item $b] - [step $a $b]}]
+      if {$added < $best} {
+        set best $added
+        set position $slot
+      }
+      incr slot
+    }
+    set path [linsert $path $position $item]
+  }
+  return [lrange $path 1 end-1]
+}
+
+# Place of a unit: its first flop, and the pins that the output of its last flop reaches
+proc unit_place {unit} {
+  set last [lindex $unit end]
+  set exits [centre $last]
+  set net [[$last findITerm Q] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [lrange [$net getITerms] 0 31] {
+      if {[$iterm getInst] eq $last} continue
+      lappend exits {*}[pin_centre $iterm]
+    }
+  }
+  return [list {*}[centre [lindex $unit 0]] $exits]
 }
 
 proc pin_centre {pin} {
   set box [$pin getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order of a chain's segments, each a clock and its units. Every segment is ordered by
+# cheapest insertion in the order of the walk, then untangled, between the point where the chain
+# arrives and the first unit of the next segment. The last segment ends at the partition's
+# scan_in pin where the chain goes on there, or else at the scan_out port, so that the chain
+# comes back to its pins instead of ending wherever the walk ran out.
+proc order_chain {chain segments entry} {
+  lassign [pin_centre [$::block findBTerm "scan_in\[$chain\]"]] x y
+  set end [pin_centre [expr {$entry ne "" ? $entry : [$::block findBTerm "scan_out\[$chain\]"]}]]
+  set ordered {}
+  set index 0
+  foreach {clock units} $segments {
+    set next [expr {$index + 1 < [llength $segments] / 2
+      ? [unit_place [lindex $segments [expr {2 * $index + 3}] 0]] : [list {*}$end $end]}]
+    set places [list [list $x $y [list $x $y]]]
+    foreach unit $units {
+      lappend places [unit_place $unit]
+    }
+    lappend places $next
+    set inserted [insert_all $places]
+    set units [lmap position $inserted {lindex $units $position-1}]
+    set places [concat [lrange $places 0 0] [lmap position $inserted {lindex $places $position}] [list $next]]
+    set units [lmap position [untangle $places] {lindex $units $position-1}]
+    lappend ordered $clock $units
+    lassign [centre [lindex $units end end]] x y
+    incr index
+  }
+  return $ordered
 }
 
 set summary {}
@@ -376,23 +546,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head [port_net "scan_in\[$chain\]"]
   set tail [port_net "scan_out\[$chain\]"]
   lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]] x y
-
-  # A chain that ends in a partition is also walked back from the partition's pin, and the
-  # shorter of the two orders is kept, so that few long wires hang on the chain's ends.
   set entry [lindex $partition_entry $chain]
-  lassign [walk [lindex $groups $chain] $x $y 0] wire end_x end_y segments
-  if {$entry ne ""} {
-    lassign [pin_centre $entry] entry_x entry_y
-    set forward [expr {$wire + abs($end_x - $entry_x) + abs($end_y - $entry_y)}]
-    lassign [walk [lindex $groups $chain] $entry_x $entry_y 1] wire end_x end_y backward_segments
-    set backward [expr {$wire + abs($end_x - $x) + abs($end_y - $y)}]
-    if {$backward < $forward} {
-      set segments {}
-      foreach {units clock} [lreverse $backward_segments] {
-        lappend segments $clock [lreverse $units]
-      }
-    }
-  }
+  set segments [order_chain $chain [walk [lindex $groups $chain] $x $y] $entry]
 
   # Wiring
   # Every segment ends in a lockup latch that is open while its own clock is low, so the next

@@ -242,6 +242,28 @@ partition's timing views.
      - 0 (sign-off drc with density)
      - 455,774
      - carrier_metal_fill.rst
+   * - scan stitch by insertion and two-opt, partition
+     - dfr_carrier
+     - scratch
+     - fill
+     - +0.983 (flow)
+     - 0
+     - +0.123 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - scan_wiring_block.rst
+   * - scan stitch by insertion and two-opt, top
+     - dfr_top
+     - scratch
+     - fill
+     - -1.018 (tap_tdo, scan modes); +1.685 func (flow)
+     - -1.018
+     - +0.061 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - scan_wiring_block.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,

@@ -258,7 +258,7 @@ CARRIER_VIEWS := $(BUILD)/dfr_carrier/views
 $(CARRIER_VIEWS)/dfr_carrier_%.lib: $(CARRIER_ROUTED) flow/views.tcl
 	@mkdir -p $(@D)
 	@$(call run_on_layout,dfr_carrier,$<,flow/views.tcl,LIB_FILES="$(LIB_$*) $(SRAM_LIB_$*)" VIEW_LIB=$@ \
-	  CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES) $(if $(filter slow,$*),VIEW_LEF=$(CARRIER_VIEWS)/dfr_carrier.lef)) \
+	  CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES) $(if $(filter slow,$*),VIEW_LEF=$(CARRIER_VIEWS)/dfr_carrier.lef SUPPLY_PIN_LAYER=TopMetal1)) \
 	  > $(BUILD)/dfr_carrier/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/views_$*.log; exit 1; }
 
 $(CARRIER_VIEWS)/dfr_carrier.lef: $(CARRIER_VIEWS)/dfr_carrier_slow.lib
@@ -277,24 +277,77 @@ $(TOP_VIEWS)/dfr_top_%.lib: $(TOP_ROUTED) flow/views.tcl $(CARRIER_VIEWS)/dfr_ca
 
 $(TOP_VIEWS)/dfr_top.lef: $(TOP_VIEWS)/dfr_top_slow.lib
 
+# Constraints of every mode as plain SDC, with the budgets resolved on the routed level
+MODES := func scan_shift scan_capture mbist
+LEVEL_ROUTED_dfr_carrier := $(CARRIER_ROUTED)
+LEVEL_ROUTED_dfr_top := $(TOP_ROUTED)
+
+define sdc_rules
+$(BUILD)/$(1)/final/sdc/$(1)_%.sdc: $$(LEVEL_ROUTED_$(1)) constraints/$(1)/%.sdc $$($(1)_SDC_ALL) flow/write_sdc.tcl
+	@mkdir -p $$(@D)
+	@$$(call run_on_layout,$(1),$$<,flow/write_sdc.tcl,SDC_FILE=constraints/$(1)/$$*.sdc SDC_OUTPUT=$$@ CLOCK_TREE_BUILT=1) \
+	  > $(BUILD)/$(1)/logs/sdc_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/sdc_$$*.log; exit 1; }
+endef
+$(foreach level,dfr_carrier dfr_top,$(eval $(call sdc_rules,$(level))))
+
 # Hand-off to chip integration: layout, abstract, timing views, netlists, parasitics, constraints
-# and the scan-chain definition of both levels
+# and the scan-chain definition of both levels, each copied as built and listed in MANIFEST with
+# the script that made it
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(TOP_FINAL)/dfr_top.gds $(TOP_VIEWS)/dfr_top.lef \
-  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dfr_top_$(corner).lib) \
-  $(TOP_FINAL)/dfr_top.v $(CARRIER_FINAL)/dfr_carrier.v \
-  $(foreach corner,$(CORNERS),$(TOP_FINAL)/dfr_top_$(corner).spef $(CARRIER_FINAL)/dfr_carrier_$(corner).spef) \
-  $(CARRIER_VIEWS)/dfr_carrier.lef $(foreach corner,$(CORNERS),$(CARRIER_VIEWS)/dfr_carrier_$(corner).lib)
+HANDOFF_ITEMS := \
+  $(TOP_FINAL)/dfr_top.gds:flow/gds_merge.py \
+  $(TOP_VIEWS)/dfr_top.lef:flow/views.tcl \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dfr_top_$(corner).lib:flow/views.tcl) \
+  $(CARRIER_VIEWS)/dfr_carrier.lef:flow/views.tcl \
+  $(foreach corner,$(CORNERS),$(CARRIER_VIEWS)/dfr_carrier_$(corner).lib:flow/views.tcl) \
+  $(TOP_FINAL)/dfr_top.v:flow/export_final.tcl $(CARRIER_FINAL)/dfr_carrier.v:flow/export_final.tcl \
+  $(foreach corner,$(CORNERS),$(TOP_FINAL)/dfr_top_$(corner).spef:flow/write_spef.tcl \
+    $(CARRIER_FINAL)/dfr_carrier_$(corner).spef:flow/write_spef.tcl) \
+  $(foreach mode,$(MODES),$(TOP_FINAL)/sdc/dfr_top_$(mode).sdc:flow/write_sdc.tcl \
+    $(CARRIER_FINAL)/sdc/dfr_carrier_$(mode).sdc:flow/write_sdc.tcl) \
+  $(BUILD)/dfr_top/reports/scan_chains.txt:flow/scan_stitch.tcl \
+  $(BUILD)/dfr_carrier/reports/scan_chains.txt:flow/scan_stitch.tcl
+HANDOFF_FILES := $(foreach item,$(HANDOFF_ITEMS),$(firstword $(subst :, ,$(item))))
+
+# Name of each file in the hand-off folder
+handoff_name = $(if $(filter $(BUILD)/dfr_carrier/reports/scan_chains.txt,$(1)),scan_chains_dfr_carrier.txt,$(notdir $(1)))
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) top-final
-	@mkdir -p $(HANDOFF)/constraints
-	@cp $(HANDOFF_FILES) $(HANDOFF)/
-	@cp -r constraints/dfr_top constraints/dfr_carrier $(HANDOFF)/constraints/
-	@cp $(BUILD)/dfr_top/reports/scan_chains.txt $(HANDOFF)/scan_chains.txt
-	@cp $(BUILD)/dfr_carrier/reports/scan_chains.txt $(HANDOFF)/scan_chains_dfr_carrier.txt
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@$(foreach file,$(HANDOFF_FILES),cp $(file) $(HANDOFF)/$(call handoff_name,$(file)) &&) true
+	@tclsh flow/manifest.tcl $(HANDOFF)/MANIFEST $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF)/$(call handoff_name,$(firstword $(subst :, ,$(item)))) $(lastword $(subst :, ,$(item))))
 	@cp doc/integration.rst $(addprefix doc/,$(DOC_TABLES)) doc/scan_definition.rst $(HANDOFF)/
-	@echo "hand-off views in $(HANDOFF)"
+	@echo "hand-off views in $(HANDOFF), $(words $(HANDOFF_FILES)) files listed in $(HANDOFF)/MANIFEST"
+
+# Abstract of the top against its final DEF and GDS
+ABSTRACT_INPUTS := $(TOP_VIEWS)/dfr_top.lef $(TOP_FINAL)/dfr_top.def $(TOP_FINAL)/dfr_top.gds
+check_abstract = klayout -b -r scripts/check_abstract.py -rd lef_file=$(1) -rd def_file=$(TOP_FINAL)/dfr_top.def \
+  -rd gds_file=$(TOP_FINAL)/dfr_top.gds -rd layer_map=$(LAYER_MAP) -rd top_cell=dfr_top
+
+.PHONY: check-abstract test-check-abstract
+check-abstract:
+	@for input in $(ABSTRACT_INPUTS); do \
+	  test -e $$input || { echo "FAIL check_abstract of dfr_top: $$input does not exist"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/dfr_top/reports
+	@echo "check_abstract of dfr_top on $(TOP_VIEWS)/dfr_top.lef"
+	@$(call check_abstract,$(TOP_VIEWS)/dfr_top.lef) > $(BUILD)/dfr_top/reports/check_abstract.txt 2>&1; \
+	  grep -E "^(PASS|FAIL|Error|Traceback)" $(BUILD)/dfr_top/reports/check_abstract.txt | cut -c1-240; \
+	  grep -q "^check_abstract: passed" $(BUILD)/dfr_top/reports/check_abstract.txt
+
+# The abstract with dec0_valid 5 um away from its DEF pin
+MOVED_PIN_CASE := $(BUILD)/dfr_top/tests/moved_pin
+test-check-abstract:
+	@test -e $(TOP_VIEWS)/dfr_top.lef || { echo "FAIL test-check-abstract: $(TOP_VIEWS)/dfr_top.lef does not exist"; exit 1; }
+	@mkdir -p $(dir $(MOVED_PIN_CASE))
+	@tclsh tests/cases/check_abstract/move_pin.tcl $(TOP_VIEWS)/dfr_top.lef $(MOVED_PIN_CASE).lef
+	@if $(call check_abstract,$(MOVED_PIN_CASE).lef) > $(MOVED_PIN_CASE).txt 2>&1; then \
+	  echo "check_abstract passed the moved pin"; exit 1; fi
+	@grep -q "^FAIL pin dec0_valid" $(MOVED_PIN_CASE).txt || { echo "check_abstract failed for another reason"; tail -20 $(MOVED_PIN_CASE).txt; exit 1; }
+	@grep "^FAIL pin" $(MOVED_PIN_CASE).txt | cut -c1-240
+	@echo "check_abstract rejects the moved pin"
 
 # Integration documents
 # Each generator writes its tables into build/docs from the final layout, netlists, chain files
@@ -583,10 +636,57 @@ flat-timing-top:
 	  $(foreach corner,$(TIMING_CORNERS),$(TOP_FINAL)/dfr_top_$(corner).spef)
 	$(call flat_timing,dfr_top,$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v,top_parasitics,$(TIMING_MODES),constraints/dfr_top,$(BUILD)/dfr_top/reports/flat_timing.txt)
 
+# The top's timing view against its flat timing
+# Each port's worst setup and hold slack is taken from the view, as the one instance of a
+# wrapper, and from the final netlists with their parasitics, under the same plain budgets, at
+# every corner. They must agree within VIEW_TOLERANCE_NS (see doc/integration.rst).
+VIEW_TOLERANCE_NS := 0.020
+VIEW_TIMING_DIR := $(BUILD)/dfr_top/view_timing
+VIEW_TIMING_REPORT := $(BUILD)/dfr_top/reports/view_timing.txt
+port_timing_env = DESIGN_TOP=dfr_top TIMING_TOP=dfr_top TIMING_CORNER=$(1) TIMING_MODE=func CASE_SDC=constraints/dfr_top/test.sdc \
+  PORT_CLOCKS=constraints/dfr_top/port_clocks.tcl WRAPPER_FILE=$(VIEW_TIMING_DIR)/wrapper_$(1).v
+
+# Port slacks at corner $(1) of the view $(2) into $(3), and of the flat netlists into $(4)
+port_timing = { $(call run_timing,scripts/port_timing.tcl,$(call port_timing_env,$(1)) TIMING_SOURCE=view \
+  LIB_FILES="$(LIB_$(1)) $(2)" NETLISTS=$(TOP_FINAL)/dfr_top.v) > $(3) 2>&1 || { tail -5 $(3); exit 1; }; } && \
+  { $(call run_timing,scripts/port_timing.tcl,$(call port_timing_env,$(1)) TIMING_SOURCE=flat \
+  LIB_FILES="$(LIB_$(1)) $(SRAM_LIB_$(1))" NETLISTS="$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v" \
+  SPEF_FILES="$(call top_parasitics,$(1))") > $(4) 2>&1 || { tail -5 $(4); exit 1; }; }
+
+VIEW_TIMING_INPUTS := $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dfr_top_$(corner).lib $(TOP_FINAL)/dfr_top_$(corner).spef \
+  $(CARRIER_FINAL)/dfr_carrier_$(corner).spef)
+
+.PHONY: check-view-timing test-check-view-timing
+check-view-timing:
+	@test -d $(TOP_FINAL) || { echo "FAIL view timing of dfr_top: $(TOP_FINAL) does not exist, the top is not routed yet"; exit 1; }
+	@$(MAKE) --no-print-directory $(VIEW_TIMING_INPUTS)
+	@mkdir -p $(VIEW_TIMING_DIR)
+	@rm -f $(VIEW_TIMING_REPORT)
+	@$(foreach corner,$(CORNERS),$(call port_timing,$(corner),$(TOP_VIEWS)/dfr_top_$(corner).lib,$(VIEW_TIMING_DIR)/view_$(corner).txt,$(VIEW_TIMING_DIR)/flat_$(corner).txt) && \
+	  { tclsh scripts/compare_port_timing.tcl $(VIEW_TIMING_DIR)/view_$(corner).txt $(VIEW_TIMING_DIR)/flat_$(corner).txt \
+	  $(corner) $(VIEW_TOLERANCE_NS) >> $(VIEW_TIMING_REPORT) 2>&1; true; } &&) true
+	@grep -E "^(PASS|FAIL|Error|compare)" $(VIEW_TIMING_REPORT) | cut -c1-200 | head -40; \
+	  test $$(grep -c "^view_timing: passed" $(VIEW_TIMING_REPORT)) -eq $(words $(CORNERS))
+
+# The slow view with the rising clock-to-output delay of dec0_valid 3% longer
+SCALED_ARC_CASE := $(BUILD)/dfr_top/tests/scaled_arc
+test-check-view-timing:
+	@for input in $(TOP_VIEWS)/dfr_top_slow.lib $(TOP_FINAL)/dfr_top_slow.spef $(CARRIER_FINAL)/dfr_carrier_slow.spef; do \
+	  test -e $$input || { echo "FAIL test-check-view-timing: $$input does not exist"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(SCALED_ARC_CASE)) $(VIEW_TIMING_DIR)
+	@tclsh tests/cases/view_timing/scale_arc.tcl $(TOP_VIEWS)/dfr_top_slow.lib $(SCALED_ARC_CASE).lib
+	@$(call port_timing,slow,$(SCALED_ARC_CASE).lib,$(SCALED_ARC_CASE)_view.txt,$(SCALED_ARC_CASE)_flat.txt)
+	@if tclsh scripts/compare_port_timing.tcl $(SCALED_ARC_CASE)_view.txt $(SCALED_ARC_CASE)_flat.txt slow $(VIEW_TOLERANCE_NS) \
+	  > $(SCALED_ARC_CASE).txt 2>&1; then echo "the view timing check passed the scaled arc"; exit 1; fi
+	@grep -q "^FAIL setup slow output dec0_valid" $(SCALED_ARC_CASE).txt || { echo "the view timing check failed for another reason"; tail -20 $(SCALED_ARC_CASE).txt; exit 1; }
+	@grep "^FAIL" $(SCALED_ARC_CASE).txt
+	@echo "the view timing check rejects the scaled arc"
+
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
-  flat-timing-carrier flat-timing-top
+  flat-timing-carrier flat-timing-top check-abstract check-view-timing
 
 .PHONY: project-checks
 project-checks:
@@ -653,7 +753,7 @@ test-flat-timing: $(CARRIER_TIMING_INPUTS)
 test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
-	  test-check-channels test-flat-timing; do \
+	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \
@@ -828,6 +928,37 @@ test-check-sram-model:
 	  { echo "the lockstep failed for another reason"; tail -5 $(SRAM_MODEL_CHECK)/spoiled.txt; exit 1; }
 	@grep "^FAIL sram model" $(SRAM_MODEL_CHECK)/spoiled.txt
 	@echo "the lockstep rejects the spoiled model"
+
+# Whole sign-off of both levels from what is built, building what is missing
+# The partition runs first, because the top's level check reads its report. Then come the
+# project's own checks and the netlist simulations. Every step runs even after another has
+# failed, and the target fails if any did or if a verdict is not SIGNOFF PASS.
+SIGNOFF_THREADS := 8
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_BUILD := carrier-final carrier-views carrier-spef top-final handoff
+SIGNOFF_SCRIPTS := project-checks netlist-sims
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for target in $(SIGNOFF_BUILD); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target could not be built"; exit 1; }; \
+	done; \
+	mkdir -p $(SIGNOFF_OUT); \
+	for level in dfr_carrier dfr_top; do \
+	  start=$$SECONDS; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  verdict=$$(grep -Eo "SIGNOFF (PASS|OPEN|FAIL)" $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  echo "signoff: $$level: $${verdict:-no verdict} ($$((SECONDS - start)) s, log $(SIGNOFF_OUT)/$$level.log)"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed $$level"; \
+	done; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "signoff: $$target took $$((SECONDS - start)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS and every project script passed"
 
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows

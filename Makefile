@@ -150,20 +150,17 @@ $(CARRIER_FINAL)/dfr_carrier.def: $(CARRIER_ROUTED) flow/export_final.tcl
 
 $(CARRIER_FINAL)/dfr_carrier.v: $(CARRIER_FINAL)/dfr_carrier.def
 
-$(CARRIER_FINAL)/dfr_carrier.gds: $(CARRIER_FINAL)/dfr_carrier.def flow/gds_merge.py
+$(CARRIER_FINAL)/dfr_carrier_unfilled.gds: $(CARRIER_FINAL)/dfr_carrier.def flow/gds_merge.py
 	@$(call run_gds_merge,flow/gds_merge.py,$<,dfr_carrier,$@,$(CELL_GDS) $(SRAM_GDS)) \
 	  > $(BUILD)/dfr_carrier/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/gds_merge.log; exit 1; }
 
-$(BUILD)/dfr_carrier/routed.png: $(CARRIER_FINAL)/dfr_carrier.def flow/routed_picture.tcl
-	@$(call run_picture,flow/routed_picture.tcl,$<,$@,dfr_carrier)
-
-# Activ and metal fill of the routed partition, so far a trial beside the GDS that sign-off reads
-$(CARRIER_FINAL)/dfr_carrier_filled.gds: $(CARRIER_FINAL)/dfr_carrier.gds flow/metal_fill.py
-	@klayout -b -r flow/metal_fill.py -rd input=$< -rd output=$@ > $(BUILD)/dfr_carrier/logs/metal_fill.log 2>&1 \
+# Activ and metal fill, in the GDS alone: sign-off and the top read the filled layout
+$(CARRIER_FINAL)/dfr_carrier.gds: $(CARRIER_FINAL)/dfr_carrier_unfilled.gds flow/metal_fill.py
+	@klayout -b -r flow/metal_fill.py -rd input=$< -rd output=$@ -rd plan=partition > $(BUILD)/dfr_carrier/logs/metal_fill.log 2>&1 \
 	  || { tail -20 $(BUILD)/dfr_carrier/logs/metal_fill.log; exit 1; }
 
-.PHONY: carrier-fill-trial
-carrier-fill-trial: $(CARRIER_FINAL)/dfr_carrier_filled.gds
+$(BUILD)/dfr_carrier/routed.png: $(CARRIER_FINAL)/dfr_carrier.def flow/routed_picture.tcl
+	@$(call run_picture,flow/routed_picture.tcl,$<,$@,dfr_carrier)
 
 .PHONY: carrier-final
 carrier-final: $(CARRIER_FINAL)/dfr_carrier.def $(CARRIER_FINAL)/dfr_carrier.v $(CARRIER_FINAL)/dfr_carrier.gds \
@@ -216,9 +213,14 @@ $(TOP_FINAL)/dfr_top.def: $(TOP_ROUTED) flow/export_final.tcl
 
 $(TOP_FINAL)/dfr_top.v: $(TOP_FINAL)/dfr_top.def
 
-$(TOP_FINAL)/dfr_top.gds: $(TOP_FINAL)/dfr_top.def $(CARRIER_FINAL)/dfr_carrier.gds flow/gds_merge.py
+$(TOP_FINAL)/dfr_top_unfilled.gds: $(TOP_FINAL)/dfr_top.def $(CARRIER_FINAL)/dfr_carrier.gds flow/gds_merge.py
 	@$(call run_gds_merge,flow/gds_merge.py,$<,dfr_top,$@,$(CELL_GDS) $(CARRIER_FINAL)/dfr_carrier.gds) \
 	  > $(BUILD)/dfr_top/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/dfr_top/logs/gds_merge.log; exit 1; }
+
+# Fill of the top's own area on every layer, and of TopMetal2 over the whole L
+$(TOP_FINAL)/dfr_top.gds: $(TOP_FINAL)/dfr_top_unfilled.gds flow/metal_fill.py
+	@klayout -b -r flow/metal_fill.py -rd input=$< -rd output=$@ -rd plan=top > $(BUILD)/dfr_top/logs/metal_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/dfr_top/logs/metal_fill.log; exit 1; }
 
 $(BUILD)/dfr_top/routed.png: $(TOP_FINAL)/dfr_top.def flow/dfr_top/routed_picture.tcl
 	@$(call run_picture,flow/dfr_top/routed_picture.tcl,$<,$@,dfr_top)

@@ -1,15 +1,11 @@
-# Activ and metal fill of a routed SG13G2 partition, on the filler datatypes
-import sys
+# Activ, GatPoly and metal fill of a routed SG13G2 level, on the filler datatypes
+#
+# Variables given by -rd: input, output, plan (partition or top).
 
 import klayout.db as db
 
-if isinstance(globals().get("input"), str):
-    source, target = input, output
-else:
-    source, target = sys.argv[1], sys.argv[2]
-
 layout = db.Layout()
-layout.read(source)
+layout.read(input)
 top = layout.top_cell()
 
 
@@ -21,11 +17,24 @@ def area(region):
     return region.area() * layout.dbu ** 2
 
 
+def layer_index(layer, datatype):
+    return layout.find_layer(layer, datatype)
+
+
+# Outline of the level
+# The die outline comes with the DEF on prBoundary's boundary datatype, so the top's fill stays
+# inside the L and the notch gets none.
+die = db.Region(top.shapes(layout.layer(189, 4)))
+if die.is_empty():
+    die = db.Region(top.bbox())
+die.merge()
+extent = db.Region(top.bbox())
+
 # Cell outlines
-# A cell with front-end layers is a device cell, and fill puts no device layer over it.
-# Blocks (the SRAMs) are taller than a row, and fill stays off their outline on every
-# layer that they draw, since sign-off reads their own layout as it is.
-front_end = [layout.find_layer(layer, 0) for layer in (1, 5, 31)]
+# A cell with front-end layers is a device cell, and fill puts no device layer over it. Blocks
+# (SRAMs in the partition, partitions at the top) are taller than a row, and fill stays off their
+# outline on every layer that they draw, since sign-off reads their layouts as they are.
+front_end = [layer_index(layer, 0) for layer in (1, 5, 31)]
 outlines = db.Region()
 blocks = []
 for instance in top.each_inst():
@@ -36,36 +45,60 @@ for instance in top.each_inst():
     if instance.bbox().height() > um(20):
         blocks.append(instance)
 outlines.merge()
+block_cells = sorted({instance.cell_index for instance in blocks})
 
 
 def block_outlines(layer, datatype=0):
     region = db.Region()
-    index = layout.find_layer(layer, datatype)
+    index = layer_index(layer, datatype)
     for instance in blocks:
         if index is not None and not instance.cell.bbox(index).empty():
             region.insert(instance.bbox())
     return region
 
 
-chip = db.Region(top.bbox())
-
-
 # Drawn shapes outside the blocks
 def drawn(*layers):
     region = db.Region()
     for layer, datatype in layers:
-        index = layout.find_layer(layer, datatype)
+        index = layer_index(layer, datatype)
         if index is not None:
             shapes = top.begin_shapes_rec(index)
-            shapes.unselect_cells([instance.cell_index for instance in blocks])
+            shapes.unselect_cells(block_cells)
             region += db.Region(shapes)
     return region.merged()
 
 
-# Fill plan
+# Density as the kit's density deck takes it: drawn, filler and (Activ) mask shapes less slits,
+# over the layout's extent. The share of the die outline is printed beside it.
+store = db.DeepShapeStore()
+store.threads = 4
+
+density_layers = [("Activ", 1, [0, 20, 22]), ("GatPoly", 5, [0, 22]), ("Metal1", 8, [0, 22]),
+                  ("Metal2", 10, [0, 22]), ("Metal3", 30, [0, 22]), ("Metal4", 50, [0, 22]),
+                  ("Metal5", 67, [0, 22]), ("TopMetal1", 126, [0, 22]), ("TopMetal2", 134, [0, 22])]
+
+
+def densities():
+    result = {}
+    for name, layer, datatypes in density_layers:
+        region = db.Region()
+        for datatype in datatypes:
+            index = layer_index(layer, datatype)
+            if index is not None:
+                region += db.Region(top.begin_shapes_rec(index), store)
+        slit = layer_index(layer, 24)
+        if slit is not None and layer != 1:
+            region -= db.Region(top.begin_shapes_rec(slit), store)
+        result[name] = area(region)
+    return result
+
+
+before = densities()
+
+# Fill plans
 # Each layer lists its keep-outs as (shapes, spacing), an edge margin and passes of
 # (width, height, gap) tiles, each pass filling what the larger tiles left.
-# GatPoly gets no fill: the cells alone give it 20%, against a minimum of 15%.
 def metal(layer, spacing, trans):
     return [(drawn((layer, 0), (layer, 2), (layer, 4)), spacing),
             (block_outlines(layer), max(spacing, 1.0)),
@@ -82,23 +115,52 @@ active = [(drawn((1, 0), (1, 20)), 0.42),
           (outlines, 0.42),
           (block_outlines(1), 1.5)]
 
-plan = [("Activ", (1, 22), active, 1.0, [(5.0, 5.0, 0.6), (1.2, 5.0, 0.6), (5.0, 1.2, 0.6), (1.2, 1.2, 0.6)]),
-        ("Metal1", (8, 22), metal(8, 0.42, 1.0), 1.0, [(4.0, 4.0, 1.2), (2.0, 2.0, 0.8)]),
-        ("Metal2", (10, 22), metal(10, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.6), (1.2, 5.0, 0.6), (1.2, 1.2, 0.6)]),
-        ("Metal3", (30, 22), metal(30, 0.42, 1.0), 1.0, [(4.0, 4.0, 1.2), (2.0, 2.0, 0.8)]),
-        ("Metal4", (50, 22), metal(50, 0.42, 1.0), 1.0, [(4.0, 4.0, 2.0)]),
-        ("Metal5", (67, 22), metal(67, 0.42, 1.0), 1.0, [(5.0, 5.0, 1.6), (2.0, 2.0, 0.8)]),
-        ("TopMetal1", (126, 22), metal(126, 3.0, 4.9), 3.0, [(6.0, 6.0, 4.0)]),
-        ("TopMetal2", (134, 22), metal(134, 3.0, 4.9), 3.0, [(6.0, 6.0, 3.0)])]
+# GatPoly fill keeps 1.1 um off every front-end shape and off the cells.
+gate_poly = [(drawn((1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)), 1.1),
+             (drawn((31, 0), (32, 0), (26, 0)), 1.1),
+             (drawn((5, 23)), 0.0),
+             (outlines, 1.1),
+             (block_outlines(5), 1.5)]
+
+
+# The partition's cells and SRAMs leave little open room, so its tiles are as dense as the
+# spacing rules allow. It fills no TopMetal2: the top owns that layer over it, for its straps.
+partition_plan = [
+    ("Activ", (1, 22), active, 1.0, [(5.0, 5.0, 0.6), (1.2, 5.0, 0.6), (5.0, 1.2, 0.6), (1.2, 1.2, 0.6)]),
+    ("Metal1", (8, 22), metal(8, 0.42, 1.0), 1.0, [(4.0, 4.0, 1.2), (2.0, 2.0, 0.8)]),
+    ("Metal2", (10, 22), metal(10, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.6), (1.2, 5.0, 0.6), (1.2, 1.2, 0.6)]),
+    ("Metal3", (30, 22), metal(30, 0.42, 1.0), 1.0, [(4.0, 4.0, 1.2), (2.0, 2.0, 0.8)]),
+    ("Metal4", (50, 22), metal(50, 0.42, 1.0), 1.0, [(4.0, 4.0, 2.0)]),
+    ("Metal5", (67, 22), metal(67, 0.42, 1.0), 1.0, [(5.0, 5.0, 1.6), (2.0, 2.0, 0.8)]),
+    ("TopMetal1", (126, 22), metal(126, 3.0, 4.9), 3.0, [(6.0, 6.0, 4.0)])]
+
+# The top's own area is largely open, and an 800 um window may lie in it whole, so its tiles stay
+# below the windowed maxima (65% Activ, 75% metal). TopMetal2 fill covers the whole L, partitions
+# included, around the straps.
+# Its Activ tiles leave 3 um between columns, where GatPoly strips of 0.8 um stand 1.1 um off
+# the tiles on either side (GatPoly stays off Activ fill by the same spacing as off drawn Activ).
+top_plan = [
+    ("Activ", (1, 22), active, 1.0, [(5.0, 5.0, 3.0, 0.8)]),
+    ("GatPoly", (5, 22), gate_poly, 1.0, []),
+    ("Metal1", (8, 22), metal(8, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
+    ("Metal2", (10, 22), metal(10, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (1.2, 5.0, 0.9), (1.2, 1.2, 0.9)]),
+    ("Metal3", (30, 22), metal(30, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
+    ("Metal4", (50, 22), metal(50, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
+    ("Metal5", (67, 22), metal(67, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
+    ("TopMetal1", (126, 22), metal(126, 3.0, 4.9), 3.0, [(6.0, 6.0, 3.0)]),
+    ("TopMetal2", (134, 22), metal(134, 3.0, 4.9), 3.0, [(6.0, 6.0, 3.0)])]
+
+plans = {"partition": partition_plan, "top": top_plan}
 
 
 # Tiles inside the room, on a grid aligned to each room polygon
-def tiles(room, width, height, gap, index):
+def tiles(room, width, height, gap, index, gap_y=None):
+    gap_y = gap if gap_y is None else gap_y
     pattern = layout.create_cell("fill_tile")
     pattern.shapes(index).insert(db.Box(0, 0, um(width), um(height)))
     holder = layout.create_cell("fill_holder")
     holder.fill_region(room, pattern.cell_index(), pattern.bbox(), db.Vector(um(width + gap), 0),
-                       db.Vector(0, um(height + gap)), None)
+                       db.Vector(0, um(height + gap_y)), None)
     placed = db.Region()
     placed.insert(holder.begin_shapes_rec(index))
     layout.delete_cell(holder.cell_index())
@@ -106,20 +168,51 @@ def tiles(room, width, height, gap, index):
     return placed
 
 
-for name, (layer, datatype), keepouts, margin, passes in plan:
-    room = chip.sized(-um(margin))
+# GatPoly strips in the columns between Activ tiles, kept where the room holds them whole and
+# no other Activ tile comes closer than 1.1 um
+def gate_strips(room, activ_fill):
+    strips = db.Region()
+    for polygon in activ_fill.each():
+        box = polygon.bbox()
+        strips.insert(db.Box(box.right + um(1.1), box.bottom, box.right + um(1.9), box.top))
+    strips = strips.inside(room)
+    return strips - strips.interacting(activ_fill.sized(um(1.1) - 1))
+
+
+activ_fill = db.Region()
+for name, (layer, datatype), keepouts, margin, passes in plans[plan]:
+    room = die.sized(-um(margin))
     for region, spacing in keepouts:
         room -= region.sized(um(spacing))
     index = layout.layer(layer, datatype)
     fill = db.Region()
-    for width, height, gap in passes:
-        fill += tiles(room - fill.sized(um(gap)), width, height, gap, index)
+    for width, height, gap, *gap_y in passes:
+        fill += tiles(room - fill.sized(um(gap)), width, height, gap, index, *gap_y)
 
     # Polygons of the room that touch at a corner get grids of their own, so tiles
     # closer than the gap are dropped.
-    gap = min(gap for _, _, gap in passes)
+    if name == "GatPoly":
+        fill = gate_strips(room, activ_fill)
+        gap = 0.8
+    else:
+        gap = min(min(gaps) for _, _, *gaps in passes)
     fill -= fill.interacting(fill.space_check(um(gap)).polygons())
     top.shapes(index).insert(fill)
-    print(f"{name:10} {fill.count():7d} tiles {area(fill):10.0f} um2 ({100 * area(fill) / area(chip):.1f}% of the area)")
+    if name == "Activ":
+        activ_fill = fill
+    print(f"metal_fill: {name:10} {fill.count():8d} tiles {area(fill):11.0f} um2")
 
-layout.write(target)
+after = densities()
+
+extent_area = area(extent)
+die_area = area(die)
+print(f"metal_fill: extent {extent_area:.0f} um2, die outline {die_area:.0f} um2")
+print("metal_fill: layer      before/extent  after/extent  after/die")
+for name, _, _ in density_layers:
+    print(f"metal_fill: {name:10} {100 * before[name] / extent_area:12.2f}% {100 * after[name] / extent_area:12.2f}%"
+          f" {100 * after[name] / die_area:9.2f}%")
+
+# Without timestamps the same input gives the same file, byte for byte.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)

@@ -241,7 +241,7 @@ partition's timing views.
      - n/a
      - 0 (sign-off drc with density)
      - 455,774
-     - carrier_metal_fill.rst
+     - metal_fill.rst
    * - scan stitch by insertion and two-opt, partition
      - dfr_carrier
      - scratch
@@ -264,10 +264,32 @@ partition's timing views.
      - n/a
      - n/a
      - scan_wiring_block.rst
+   * - metal fill in the flow, partition
+     - dfr_carrier
+     - scratch on 667dd8c
+     - filled GDS, sign-off drc with density, lvs
+     - -0.043 from fill, grounded (own extraction)
+     - n/a
+     - -0.0004 from fill
+     - n/a
+     - TM2.c only (pending, the top owns TopMetal2)
+     - 455,774
+     - metal_fill.rst
+   * - metal fill in the flow, top
+     - dfr_top
+     - scratch on 667dd8c
+     - filled GDS, sign-off drc with density, lvs
+     - -0.351 from fill, grounded (own extraction)
+     - n/a
+     - -0.0105 from fill
+     - n/a
+     - density fails on the notch; front-end deck killed (memory); lvs waits on the partition
+     - 491,024
+     - metal_fill.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
-fill 8 s, GDS merge 25 s. The partition takes about 1.5 minutes from synthesis to its views.
+fill 8 s, GDS merge 25 s, metal fill 15 minutes (3.5 minutes in the partition). The partition takes about 1.5 minutes from synthesis to its views.
 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
 signoff_second_whole.rst and signoff_third_whole.rst.

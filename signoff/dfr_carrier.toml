@@ -6,6 +6,10 @@ synth = "build/dfr_carrier/synth/dfr_carrier.v"
 def = "build/dfr_carrier/final/dfr_carrier.def"
 gds = "build/dfr_carrier/final/dfr_carrier.gds"
 
+# Fill is part of the GDS, so the kit's density rules run.
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 model = ["tb/dfr_sram_model.sv"]

@@ -16,6 +16,7 @@ model = ["tb/dfr_sram_model.sv"]
 # decks, killed); a release of a design over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+density = true
 
 [[macro]]
 name = "dfr_carrier"

@@ -129,8 +129,9 @@ Budgets
      - high
      - The top owns TopMetal1 straps in the hub, channels and strips, and its TopMetal2 straps cross
        every partition's full-height TopMetal1 supply pins along their length.
-     - The layout tool's grid analysis of the placed top gave 0.53% with the partitions' new straps
-       (runs/top_power_grid_estimate.rst). Sign-off IR at both levels has not run yet.
+     - Sign-off IR at BIST power on the build of 39f540b: top VDD 0.435% and VSS 0.238%, partition
+       VDD 0.013% and VSS 0.014%. The whole block's worst rail, VDD, reads 0.56% at 1.25 times BIST
+       power, the levels' drops added and scaled, against 2% (integration notes, Supply).
    * - B2
      - The partition's pin spine was 73% full before any cell was placed in it.
      - medium

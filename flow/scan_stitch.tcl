@@ -462,6 +462,141 @@ proc untangle {places {neighbours 10} {passes 50}} {
   return [lrange $tour 1 end-1]
 }
 
+# Or-opt
+# Two-opt cannot move a short run to another place without reversing all between. Runs of one to
+# three units are taken out and put back, forward or reversed, between a near neighbour and the
+# place next to it, while that shortens the path. Steps are kept once worked out, since the same
+# pairs come up again and again.
+proc link {a b} {
+  upvar 1 place place cost cost
+  if {![info exists cost($a,$b)]} {
+    set cost($a,$b) [step $a $b]
+  }
+  return $cost($a,$b)
+}
+
+proc relocate {places {neighbours 24} {passes 400}} {
+  set count [llength $places]
+  set inner [expr {$count - 2}]
+  set index 0
+  foreach item $places {
+    set place($index) $item
+    incr index
+  }
+  if {$inner < 3} {
+    return [lrange [lsearch -all $places *] 1 end-1]
+  }
+  for {set item 0} {$item < $count} {incr item} {
+    set after {}
+    set before {}
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other == $item} continue
+      if {$other != 0} {
+        lappend after [list $other [link $item $other]]
+      }
+      if {$other != $count - 1} {
+        lappend before [list $other [link $other $item]]
+      }
+    }
+    set next_near($item) [lmap pair [lrange [lsort -integer -index 1 $after] 0 $neighbours-1] {lindex $pair 0}]
+    set previous_near($item) [lmap pair [lrange [lsort -integer -index 1 $before] 0 $neighbours-1] {lindex $pair 0}]
+  }
+
+  set tour {}
+  for {set item 0} {$item < $count} {incr item} {
+    lappend tour $item
+    set at($item) $item
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set improved 0
+    for {set first 1} {$first <= $inner} {incr first} {
+      for {set length 1} {$length <= 3} {incr length} {
+        set last [expr {$first + $length - 1}]
+        if {$last > $inner} break
+        set run [lrange $tour $first $last]
+        set start [lindex $run 0]
+        set end [lindex $run end]
+        set before [lindex $tour $first-1]
+        set after [lindex $tour $last+1]
+        set forward 0
+        set backward 0
+        foreach a [lrange $run 0 end-1] b [lrange $run 1 end] {
+          incr forward [link $a $b]
+          incr backward [link $b $a]
+        }
+        set removed [expr {[link $before $start] + $forward + [link $end $after] - [link $before $after]}]
+
+        # Candidate gaps, each {a b reversed}
+        set gaps {}
+        foreach other $previous_near($start) {
+          if {$at($other) < $count - 1} {
+            lappend gaps $other [lindex $tour $at($other)+1] 0
+          }
+        }
+        foreach other $next_near($end) {
+          if {$at($other) > 0} {
+            lappend gaps [lindex $tour $at($other)-1] $other 0
+          }
+        }
+        foreach other $previous_near($end) {
+          if {$at($other) < $count - 1} {
+            lappend gaps $other [lindex $tour $at($other)+1] 1
+          }
+        }
+        foreach other $next_near($start) {
+          if {$at($other) > 0} {
+            lappend gaps [lindex $tour $at($other)-1] $other 1
+          }
+        }
+        set best 0
+        set choice {}
+        foreach {a b reversed} $gaps {
+          if {$at($a) >= $first - 1 && $at($a) <= $last} continue
+          if {$reversed} {
+            set added [expr {[link $a $end] + $backward + [link $start $b] - [link $a $b]}]
+          } else {
+            set added [expr {[link $a $start] + $forward + [link $end $b] - [link $a $b]}]
+          }
+          if {$added - $removed < $best} {
+            set best [expr {$added - $removed}]
+            set choice [list $a $reversed]
+          }
+        }
+        if {![llength $choice]} continue
+
+        lassign $choice a reversed
+        set tour [lreplace $tour $first $last]
+        set position [expr {[lsearch -exact -integer $tour $a] + 1}]
+        set tour [linsert $tour $position {*}[expr {$reversed ? [lreverse $run] : $run}]]
+        set index 0
+        foreach item $tour {
+          set at($item) $index
+          incr index
+        }
+        set improved 1
+        break
+      }
+    }
+    if {!$improved} break
+  }
+  return [lrange $tour 1 end-1]
+}
+
+# Path length in microns over places in order
+proc path_length {places} {
+  set count [llength $places]
+  set index 0
+  foreach item $places {
+    set place($index) $item
+    incr index
+  }
+  set total 0
+  for {set item 1} {$item < $count} {incr item} {
+    incr total [step [expr {$item - 1}] $item]
+  }
+  return [expr {double($total) / [$::block getDbUnitsPerMicron]}]
+}
+
 # Cheapest insertion
 # The places go into the path one at a time, in the order given, each where it adds the least
 # wire. It returns the order of the inner places, as indices into the list.
@@ -510,8 +645,9 @@ proc pin_centre {pin} {
 }
 
 # Order of a chain's segments, each a clock and its units. Every segment is ordered by
-# cheapest insertion in the order of the walk, then untangled, between the point where the chain
-# arrives and the first unit of the next segment. The last segment ends at the partition's
+# cheapest insertion in the order of the walk, then untangled, then short runs are relocated
+# (Or-opt) and it is untangled again, between the point where the chain arrives and the first
+# unit of the next segment. The last segment ends at the partition's
 # scan_in pin where the chain goes on there, or else at the scan_out port, so that the chain
 # comes back to its pins instead of ending wherever the walk ran out.
 proc order_chain {chain segments entry} {
@@ -519,6 +655,7 @@ proc order_chain {chain segments entry} {
   set end [pin_centre [expr {$entry ne "" ? $entry : [$::block findBTerm "scan_out\[$chain\]"]}]]
   set ordered {}
   set index 0
+  set ::estimate($chain) 0.0
   foreach {clock units} $segments {
     set next [expr {$index + 1 < [llength $segments] / 2
       ? [unit_place [lindex $segments [expr {2 * $index + 3}] 0]] : [list {*}$end $end]}]
@@ -530,7 +667,22 @@ proc order_chain {chain segments entry} {
     set inserted [insert_all $places]
     set units [lmap position $inserted {lindex $units $position-1}]
     set places [concat [lrange $places 0 0] [lmap position $inserted {lindex $places $position}] [list $next]]
-    set units [lmap position [untangle $places] {lindex $units $position-1}]
+    set untangled [untangle $places]
+    set units [lmap position $untangled {lindex $units $position-1}]
+    set places [concat [lrange $places 0 0] [lmap position $untangled {lindex $places $position}] [list $next]]
+    set length [path_length $places]
+    for {set round 0} {$round < 6} {incr round} {
+      set moved [relocate $places]
+      set units [lmap position $moved {lindex $units $position-1}]
+      set places [concat [lrange $places 0 0] [lmap position $moved {lindex $places $position}] [list $next]]
+      set untangled [untangle $places]
+      set units [lmap position $untangled {lindex $units $position-1}]
+      set places [concat [lrange $places 0 0] [lmap position $untangled {lindex $places $position}] [list $next]]
+      set shorter [path_length $places]
+      if {$shorter > $length - 1.0} break
+      set length $shorter
+    }
+    set ::estimate($chain) [expr {$::estimate($chain) + [path_length $places]}]
     lappend ordered $clock $units
     lassign [centre [lindex $units end end]] x y
     incr index
@@ -548,6 +700,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]] x y
   set entry [lindex $partition_entry $chain]
   set segments [order_chain $chain [walk [lindex $groups $chain] $x $y] $entry]
+  puts [format "scan_stitch: chain %d estimated %.0f um" $chain $estimate($chain)]
 
   # Wiring
   # Every segment ends in a lockup latch that is open while its own clock is low, so the next

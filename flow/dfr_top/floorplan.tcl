@@ -61,7 +61,10 @@ if {$notch_y + $height > $side_y || $width > $notch_x} {
 set core_x [expr {$notch_x - [snap_up $notch_margin $site_width]}]
 set core_y [expr {$notch_y - [snap_up $notch_margin $row_height]}]
 set outline [list 0 0 $side_x 0 $side_x $notch_y $notch_x $notch_y $notch_x $side_y 0 $side_y]
-set core [list 0 0 $side_x 0 $side_x $core_y $core_x $core_y $core_x $side_y 0 $side_y]
+# The core also stops one row short of the die's north edge, since the rail of a row's top edge
+# is centred on it and would reach past the die.
+set core_top [expr {$side_y - $row_height}]
+set core [list 0 0 $side_x 0 $side_x $core_y $core_x $core_y $core_x $core_top 0 $core_top]
 initialize_floorplan -die_area $outline -core_area $core -site $site
 
 # Tracks

@@ -1,4 +1,4 @@
-# Activ, GatPoly and metal fill of a routed SG13G2 level, on the filler datatypes
+# Activ and metal fill of a routed SG13G2 level, on the filler datatypes
 #
 # Variables given by -rd: input, output, plan (partition or top).
 
@@ -115,14 +115,6 @@ active = [(drawn((1, 0), (1, 20)), 0.42),
           (outlines, 0.42),
           (block_outlines(1), 1.5)]
 
-# GatPoly fill keeps 1.1 um off every front-end shape and off the cells.
-gate_poly = [(drawn((1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)), 1.1),
-             (drawn((31, 0), (32, 0), (26, 0)), 1.1),
-             (drawn((5, 23)), 0.0),
-             (outlines, 1.1),
-             (block_outlines(5), 1.5)]
-
-
 # The partition's cells and SRAMs leave little open room, so its tiles are as dense as the
 # spacing rules allow. It fills no TopMetal2: the top owns that layer over it, for its straps.
 partition_plan = [
@@ -136,17 +128,19 @@ partition_plan = [
 
 # The top's own area is largely open, and an 800 um window may lie in it whole, so its tiles stay
 # below the windowed maxima (65% Activ, 75% metal). TopMetal2 fill covers the whole L, partitions
-# included, around the straps.
-# Its Activ tiles leave 3 um between columns, where GatPoly strips of 0.8 um stand 1.1 um off
-# the tiles on either side (GatPoly stays off Activ fill by the same spacing as off drawn Activ).
+# included, around the straps. The top's GatPoly is 21.8% of the L before fill (15% is the
+# minimum), so it gets none, and its Activ tiles keep the 3 um column gaps of the GatPoly strips
+# they once had, which hold Activ under its windowed maximum.
+# Below 5 x 5 um the metal tiles are 5 x 2 um strips, which fit between the Metal1 rails of the
+# open rows and give two and a half times the area of a 2 x 2 tile, so that the deck and the
+# extraction read fewer shapes.
 top_plan = [
     ("Activ", (1, 22), active, 1.0, [(5.0, 5.0, 3.0, 0.8)]),
-    ("GatPoly", (5, 22), gate_poly, 1.0, []),
-    ("Metal1", (8, 22), metal(8, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
-    ("Metal2", (10, 22), metal(10, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (1.2, 5.0, 0.9), (1.2, 1.2, 0.9)]),
-    ("Metal3", (30, 22), metal(30, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
-    ("Metal4", (50, 22), metal(50, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
-    ("Metal5", (67, 22), metal(67, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (2.0, 2.0, 0.8)]),
+    ("Metal1", (8, 22), metal(8, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (5.0, 2.0, 0.8)]),
+    ("Metal2", (10, 22), metal(10, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (5.0, 2.0, 0.8), (2.0, 5.0, 0.8)]),
+    ("Metal3", (30, 22), metal(30, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (5.0, 2.0, 0.8), (2.0, 5.0, 0.8)]),
+    ("Metal4", (50, 22), metal(50, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (5.0, 2.0, 0.8), (2.0, 5.0, 0.8)]),
+    ("Metal5", (67, 22), metal(67, 0.42, 1.0), 1.0, [(5.0, 5.0, 0.9), (5.0, 2.0, 0.8), (2.0, 5.0, 0.8)]),
     ("TopMetal1", (126, 22), metal(126, 3.0, 4.9), 3.0, [(6.0, 6.0, 3.0)]),
     ("TopMetal2", (134, 22), metal(134, 3.0, 4.9), 3.0, [(6.0, 6.0, 3.0)])]
 
@@ -168,18 +162,6 @@ def tiles(room, width, height, gap, index, gap_y=None):
     return placed
 
 
-# GatPoly strips in the columns between Activ tiles, kept where the room holds them whole and
-# no other Activ tile comes closer than 1.1 um
-def gate_strips(room, activ_fill):
-    strips = db.Region()
-    for polygon in activ_fill.each():
-        box = polygon.bbox()
-        strips.insert(db.Box(box.right + um(1.1), box.bottom, box.right + um(1.9), box.top))
-    strips = strips.inside(room)
-    return strips - strips.interacting(activ_fill.sized(um(1.1) - 1))
-
-
-activ_fill = db.Region()
 for name, (layer, datatype), keepouts, margin, passes in plans[plan]:
     room = die.sized(-um(margin))
     for region, spacing in keepouts:
@@ -187,19 +169,15 @@ for name, (layer, datatype), keepouts, margin, passes in plans[plan]:
     index = layout.layer(layer, datatype)
     fill = db.Region()
     for width, height, gap, *gap_y in passes:
-        fill += tiles(room - fill.sized(um(gap)), width, height, gap, index, *gap_y)
+        placed = tiles(room - fill.sized(um(gap)), width, height, gap, index, *gap_y)
+        print(f"metal_fill: {name:10} pass {width:g} x {height:g}: {placed.count():8d} tiles {area(placed):11.0f} um2")
+        fill += placed
 
     # Polygons of the room that touch at a corner get grids of their own, so tiles
     # closer than the gap are dropped.
-    if name == "GatPoly":
-        fill = gate_strips(room, activ_fill)
-        gap = 0.8
-    else:
-        gap = min(min(gaps) for _, _, *gaps in passes)
+    gap = min(min(gaps) for _, _, *gaps in passes)
     fill -= fill.interacting(fill.space_check(um(gap)).polygons())
     top.shapes(index).insert(fill)
-    if name == "Activ":
-        activ_fill = fill
     print(f"metal_fill: {name:10} {fill.count():8d} tiles {area(fill):11.0f} um2")
 
 after = densities()
@@ -211,6 +189,14 @@ print("metal_fill: layer      before/extent  after/extent  after/die")
 for name, _, _ in density_layers:
     print(f"metal_fill: {name:10} {100 * before[name] / extent_area:12.2f}% {100 * after[name] / extent_area:12.2f}%"
           f" {100 * after[name] / die_area:9.2f}%")
+
+# Boundary for density
+# The kit's density deck takes the chip area from a prBoundary drawing shape (189/0) where there
+# is one, and from the layout's extent otherwise. The level's top cell gets its die outline there,
+# so that the top's density counts the L and not the notch. A partition's die is its bounding
+# box, which the deck takes unaided, and it gets no shape that would lie inside the top's.
+if plan == "top":
+    top.shapes(layout.layer(189, 0)).insert(die)
 
 # Without timestamps the same input gives the same file, byte for byte.
 options = db.SaveLayoutOptions()

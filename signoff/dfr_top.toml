@@ -24,6 +24,21 @@ lef = "build/dfr_carrier/views/dfr_carrier.lef"
 gds = "build/dfr_carrier/final/dfr_carrier.gds"
 lib = { slow = "build/dfr_carrier/views/dfr_carrier_slow.lib", typical = "build/dfr_carrier/views/dfr_carrier_typ.lib", fast = "build/dfr_carrier/views/dfr_carrier_fast.lib" }
 
+# Generated tables of the integration notes and the scan-chain definition, from the final layout,
+# netlists and chain files (make doc-pins doc-scan doc-clock-gating). The supply table reads this
+# run's own reports, so check-docs holds it instead.
+[[rebuilt]]
+committed = "doc/integration_pin*.rst"
+built = "build/docs/integration_pin*.rst"
+
+[[rebuilt]]
+committed = "doc/integration_clock_gating.rst"
+built = "build/docs/integration_clock_gating.rst"
+
+[[rebuilt]]
+committed = "doc/scan_definition_chains.rst"
+built = "build/docs/scan_definition_chains.rst"
+
 # Modes
 [[mode]]
 name = "func"

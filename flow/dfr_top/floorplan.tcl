@@ -101,6 +101,30 @@ if {abs([microns [$arm_box yMin]] - $notch_y) > 0.001} {
 # pins' wires and the grid north to the hub.
 cut_rows -halo_width_x $halo_partition -halo_width_y $halo_partition -row_min_width [expr {2 * $channel}]
 
+# A cell's n-well and implant reach 0.24 um past its outline, so rows that end on the die's west
+# or east edge give up their outermost site there, and no cell's layers reach past the die.
+set die_x1 [[$block getDieArea] xMax]
+set site_dbu [$site_master getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {$x0 > 0 && $x1 < $die_x1} continue
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set sites [expr {($x1 - $x0) / $site_dbu}]
+  if {$x0 == 0} {
+    incr x0 $site_dbu
+    incr sites -1
+  }
+  if {$x1 == $die_x1} {
+    incr sites -1
+  }
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_master $x0 $y $orient HORIZONTAL $sites $site_dbu
+}
+
 # The partition pins crowd a short stretch of each partition's edge, so the cells keep away
 # from it and the wires there have the hub's tracks to themselves while they fan out.
 foreach name $partitions {

@@ -64,3 +64,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+# The BIST run goes on with traffic once the BIST is done; power is counted over the BIST alone,
+# between the times that the testbench prints when it sees the BIST running and done.
+from_ns = "mbist_start_ns"
+to_ns = "mbist_done_ns"

@@ -111,6 +111,10 @@ input_ns = [0.0, 20.0]
 # each VSS tap 50 um east or north of its VDD tap. The top's power-grid stage writes the same list
 # to build/dfr_top/reports/power_sources.toml from the outline it builds.
 [power]
+# The BIST run goes on with traffic once the BIST is done; power is counted over the BIST alone,
+# between the times that the testbench prints when it sees the BIST running and done.
+from_ns = "mbist_start_ns"
+to_ns = "mbist_done_ns"
 sources.VDD = [["TopMetal2", 857.84, 8.00], ["TopMetal2", 6.00, 848.00], ["TopMetal2", 2573.52, 8.00], ["TopMetal2", 6.00, 2568.00], ["TopMetal2", 4289.20, 8.00], ["TopMetal2", 6.00, 4288.00]]
 sources.VSS = [["TopMetal2", 907.84, 28.00], ["TopMetal2", 6.00, 908.00], ["TopMetal2", 2623.52, 28.00], ["TopMetal2", 6.00, 2628.00], ["TopMetal2", 4339.20, 28.00], ["TopMetal2", 6.00, 4348.00]]
 

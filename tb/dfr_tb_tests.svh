@@ -62,6 +62,8 @@
     logic [31:0] status;
     longint started;
     longint finished;
+    realtime started_ns;
+    realtime finished_ns;
     int polls;
     u_tap.shift_ir(IR_MBIST_RUN, captured);
     if (captured !== 4'b0001)
@@ -72,6 +74,7 @@
       polls++;
     end while (!status[2] && polls < 200);
     started = cycle;
+    started_ns = $realtime;
     if (!status[2]) begin
       fail("BIST did not start");
       return;
@@ -85,6 +88,7 @@
       polls++;
     end while (!status[0] && polls < 10000);
     finished = cycle;
+    finished_ns = $realtime;
     if (!status[0]) begin
       fail("BIST did not finish");
       return;
@@ -105,6 +109,10 @@
       if (finished - started < BIST_RUNNING_CYCLES - 60 || finished - started > BIST_RUNNING_CYCLES + 60)
         fail($sformatf("BIST ran for about %0d cycles, expected %0d", finished - started, BIST_RUNNING_CYCLES));
       $display("FIGURE mbist_cycles %0d", finished - started);
+      // The BIST's window in the run, from the first poll that saw it running to the one that saw
+      // it done: sign-off's power is counted over it, so that it is the power at BIST.
+      $display("FIGURE mbist_start_ns %0.1f", started_ns);
+      $display("FIGURE mbist_done_ns %0.1f", finished_ns);
     end
   endtask
 

@@ -73,22 +73,14 @@ the modes) moved as follows. The top's scan modes fail on ``tap_tdo`` alone, as 
      - +0.073 ns
      - +0.061 ns
 
-Open
-----
+Or-opt, rebuilt
+---------------
 
-The whole block stays above 4%. A chain of the top that picked up top flops on its way back from
-the partition to ``scan_out`` would save most of the return wire, but the architecture runs the
-top's flops before the partition. A trial of that order, with the present west-to-east grouping,
-read 174,411 um at the top, so it needs groups drawn toward each partition's pins as well. In the
-partition, groups that start at the spine's foot could save some of the 8,000 um. Sign-off has
-not been run on these layouts, and the scan shift simulations have not been rerun on the new
-chain order.
-
-An Or-opt pass was tried in the partition's stitch, after the two-opt. It moves runs of one to
-three units, forward or reversed, into a gap beside one of the twelve nearest neighbours, and
-two-opt runs again after it. The fixed chain ends, the lockup latches, the clock grouping and the
-chain lengths (1172, 1171, 1172, 1172) stay as they are. On the partition's placed layout the
-stitch's own estimate of the scan path fell by 11.5%, and the stage took 16 s instead of 4 s.
+The Or-opt pass moves runs of one to three units, forward or reversed, into a gap beside one of
+the nearest neighbours, and two-opt runs again after it. The fixed chain ends, the lockup
+latches, the clock grouping and the chain lengths stay as they are. On the partition's placed
+layout, with 12 neighbours and at most 30 passes, the stitch's own estimate of the scan path
+fell by 11.5%:
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +104,54 @@ stitch's own estimate of the scan path fell by 11.5%, and the stage took 16 s in
      - 53,960 um
      - 47,731 um
 
-The estimate measures each link from the nearest pin of the previous unit's output net to the
-next unit's scan input, and is not routed wire. Neither level was rebuilt with this order, so its
-routed scan wire and its timing are not known, and the stitch above is still the one in use.
+Both levels were then rebuilt from an empty build folder with the pass in the flow. The pass
+stopped at its 30 passes before it stopped finding moves, so it now takes 24 neighbours, up to
+400 passes, and runs Or-opt and two-opt in turn for up to six rounds while the path still shrinks
+by a micron. Both rows below are full rebuilds of both levels (the second is the build that the
+whole sign-off runs judge, see the README); the routed wire is read by the same check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stitch
+     - Partition scan wire
+     - Partition share
+     - Top scan wire
+     - Top share
+     - Whole block
+   * - insertion and two-opt (above)
+     - 50,893 um
+     - 3.46%
+     - 171,095 um
+     - 5.85%
+     - 4.26%
+   * - Or-opt, 12 neighbours, 30 passes
+     - 45,926 um
+     - 3.13%
+     - 168,590 um
+     - 5.79%
+     - 4.01%
+   * - Or-opt, 24 neighbours, to convergence
+     - 45,547 um
+     - 3.13%
+     - 165,357 um
+     - 5.72%
+     - 3.99%
+
+The last row is 347,545 um of scan wire in 8,706,609 um of the whole block's signal wire, under
+the limit of 4% by 0.008 points, which is about 700 um of scan wire or less than the routing of
+two chains' climbs varies between rebuilds. The stages' own timing reports (setup at the slow
+corner, hold at the fast one, worst over func and mbist) moved from +0.983 to +0.971 ns and
++0.123 to +0.129 ns in the partition, and from +1.685 to +1.466 ns and +0.061 to +0.073 ns at
+the top. The scan-shift simulations of both final netlists pass with the new order (every chain's
+pattern arrives after the chain file's length).
+
+What still limits it
+--------------------
+
+The top's share is set by the pin plan: every chain climbs the channel from ``scan_in`` at the
+south edge to the hub and comes back from its partition's ``scan_out`` pin to the south edge (up
+to 4,511 um for the arm's chains 12 to 15, 3,409 um for ``u_car1``'s). A chain of the top that
+picked up top flops on its way back from the partition to ``scan_out`` would not shorten this,
+since the return is counted back to the first point that another load uses. A trial of that
+order with the west-to-east grouping read 174,411 um at the top, against 171,095 um for the order kept, on the stitch before Or-opt.

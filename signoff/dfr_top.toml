@@ -115,6 +115,10 @@ input_ns = [0.0, 20.0]
 # between the times that the testbench prints when it sees the BIST running and done.
 from_ns = "mbist_start_ns"
 to_ns = "mbist_done_ns"
+# Each partition at the BIST power of its own run (figure power_mw of the partition's whole
+# run on the same commit), stated here so that the top's run does not depend on which partition
+# report lies in the build folder while both run.
+macro_mw = { dfr_carrier = 53.68 }
 sources.VDD = [["TopMetal2", 857.84, 8.00], ["TopMetal2", 6.00, 848.00], ["TopMetal2", 2573.52, 8.00], ["TopMetal2", 6.00, 2568.00], ["TopMetal2", 4289.20, 8.00], ["TopMetal2", 6.00, 4288.00]]
 sources.VSS = [["TopMetal2", 907.84, 28.00], ["TopMetal2", 6.00, 908.00], ["TopMetal2", 2623.52, 28.00], ["TopMetal2", 6.00, 2628.00], ["TopMetal2", 4339.20, 28.00], ["TopMetal2", 6.00, 4348.00]]
 

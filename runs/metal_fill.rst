@@ -5,8 +5,9 @@ Fill is now a stage of the flow at both levels, and both sign-off configurations
 density rules (``[decks] density = true``). The GDS merge writes ``<level>_unfilled.gds``, and
 ``flow/metal_fill.py`` adds tiles on the filler datatypes (22) in the level's own top cell and
 writes ``<level>.gds``, which sign-off and the top read. Fill lives in the GDS alone, so the DEF,
-the netlist, the parasitics and the IR-drop check do not see it. Run on the build of 39f540b
-(partition DEF ``950a160a``, top DEF ``6123d23b``).
+the netlist, the parasitics and the IR-drop check do not see it. The first plan below ran on the
+build of 39f540b (partition DEF ``950a160a``, top DEF ``6123d23b``). The second plan, which the
+flow now uses, and the final DRC and LVS results follow it.
 
 How the tiles are placed
 ------------------------
@@ -150,6 +151,75 @@ chip area with no shapes in it. Every global minimum of Activ and Metal1 to Meta
 reaches into the notch, and none lies wholly outside it. Reaching 35% of the bounding box would
 take about 47% over the L, above what Activ can reach outside the cells under its 65% windowed
 maximum. The notch stays empty, so these rules cannot pass as the deck measures them.
+
+Second plan: the L as chip area and fewer top shapes
+---------------------------------------------------
+
+The kit's density deck takes the chip area from a prBoundary drawing shape (189/0) where there is
+one. The fill stage now writes the top's die outline there, an L, so the notch no longer counts;
+a density run on the filled top of this plan logged ``Using prBoundary (189/0) for chip area:
+19873493.3376 um^2``. The partition gets no such shape: its die is its bounding box, which the
+deck takes unaided, and a shape inside the partition would stand inside the top's.
+
+With the L as chip area the top's GatPoly is 21.8% before fill, above its 15% minimum, so the top
+gets no GatPoly fill. The metal tiles below 5 x 5 um are now 5 x 2 um strips (and 2 x 5 um on
+Metal2 to Metal5) instead of 2 x 2 um squares: they fit between the Metal1 rails of the open rows
+and carry two and a half times the area of a square. The partition's plan is unchanged. On the
+final build (see the README):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top tiles, first plan
+     - Top tiles, second plan
+     - Share of the L after fill
+   * - Activ
+     - 52,815
+     - 52,815
+     - 35.91%
+   * - GatPoly
+     - 52,336
+     - none
+     - 21.82%
+   * - Metal1
+     - 676,565
+     - 357,339
+     - 46.53%
+   * - Metal2
+     - 695,841
+     - 239,314
+     - 41.46%
+   * - Metal3
+     - 403,967
+     - 233,469
+     - 41.66%
+   * - Metal4
+     - 398,971
+     - 236,349
+     - 44.21%
+   * - Metal5
+     - 397,397
+     - 226,873
+     - 47.01%
+   * - TopMetal1
+     - 18,329
+     - 18,440
+     - 54.48%
+   * - TopMetal2
+     - 548
+     - 548
+     - 59.78%
+   * - Total
+     - 2,696,769
+     - 1,365,147
+     -
+
+The partition's fill is as before (200,000 tiles in 3.5 minutes; Activ 35.66%, Metal1 to Metal5
+37.1% to 47.4%, TopMetal1 53.3%). The top's fill stage took 16 minutes. The kit's windowed density
+rules are the slow part of the top's density deck: in a trial on this plan each metal's windowed
+minimum and maximum took 8 to 24 minutes, and the deck was stopped after about an hour to leave
+the machine to the whole runs.
 
 DRC and LVS
 -----------

@@ -107,8 +107,10 @@ fell by 11.5%:
 Both levels were then rebuilt from an empty build folder with the pass in the flow. The pass
 stopped at its 30 passes before it stopped finding moves, so it now takes 24 neighbours, up to
 400 passes, and runs Or-opt and two-opt in turn for up to six rounds while the path still shrinks
-by a micron. Both rows below are full rebuilds of both levels (the second is the build that the
-whole sign-off runs judge, see the README); the routed wire is read by the same check.
+by a micron. The rows below are full rebuilds; the routed wire is read by the same check. The last
+row is the build that the whole sign-off runs judge (see the README): the top's rows that end on
+the die's west and east edges gave up one site each, so that no cell reaches past the die, and
+the top was placed and routed again with the same stitch.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +139,18 @@ whole sign-off runs judge, see the README); the routed wire is read by the same 
      - 165,357 um
      - 5.72%
      - 3.99%
+   * - the same, the top's edge rows one site shorter (final build)
+     - 45,547 um
+     - 3.13%
+     - 166,327 um
+     - 5.78%
+     - 4.01%
 
-The last row is 347,545 um of scan wire in 8,706,609 um of the whole block's signal wire, under
-the limit of 4% by 0.008 points, which is about 700 um of scan wire or less than the routing of
-two chains' climbs varies between rebuilds. The stages' own timing reports (setup at the slow
+The converged stitch read 3.99% (347,545 um of scan wire in 8,706,609 um), under the limit by
+0.008 points, and the final build reads 4.01% (348,515 um in 8,693,820 um), over it by 0.009
+points. The difference is the top's routing after its rows changed (970 um more scan wire and
+12,800 um less signal wire), not the chain order, so the target stays open at 4.01%, with 3.99% as
+the best figure. The stages' own timing reports (setup at the slow
 corner, hold at the fast one, worst over func and mbist) moved from +0.983 to +0.971 ns and
 +0.123 to +0.129 ns in the partition, and from +1.685 to +1.466 ns and +0.061 to +0.073 ns at
 the top. The scan-shift simulations of both final netlists pass with the new order (every chain's
@@ -151,7 +161,9 @@ What still limits it
 
 The top's share is set by the pin plan: every chain climbs the channel from ``scan_in`` at the
 south edge to the hub and comes back from its partition's ``scan_out`` pin to the south edge (up
-to 4,511 um for the arm's chains 12 to 15, 3,409 um for ``u_car1``'s). A chain of the top that
+to about 4,500 um for the arm's chains 12 to 15 and 3,400 um for ``u_car1``'s). A chain of the top that
 picked up top flops on its way back from the partition to ``scan_out`` would not shorten this,
 since the return is counted back to the first point that another load uses. A trial of that
-order with the west-to-east grouping read 174,411 um at the top, against 171,095 um for the order kept, on the stitch before Or-opt.
+order with the west-to-east grouping read 174,411 um at the top, against 171,095 um for the order
+kept, on the stitch before Or-opt (attempt 2). The three attempts are the insertion and two-opt
+(attempt 1), that order (attempt 2) and the Or-opt pass (attempt 3).

@@ -129,9 +129,10 @@ Budgets
      - high
      - The top owns TopMetal1 straps in the hub, channels and strips, and its TopMetal2 straps cross
        every partition's full-height TopMetal1 supply pins along their length.
-     - Sign-off IR at BIST power on the build of 39f540b: top VDD 0.435% and VSS 0.238%, partition
-       VDD 0.013% and VSS 0.014%. The whole block's worst rail, VDD, reads 0.56% at 1.25 times BIST
-       power, the levels' drops added and scaled, against 2% (integration notes, Supply).
+     - Sign-off IR at BIST power in the fourth whole runs (power counted over the BIST window):
+       partition VDD 0.013% and VSS 0.014%, top VDD 0.445% with each partition at 53.68 mW. The
+       whole block's worst rail, VDD, reads 0.573% at 1.25 times BIST power, the levels' drops
+       added and scaled, against 2% (integration notes, Supply).
    * - B2
      - The partition's pin spine was 73% full before any cell was placed in it.
      - medium
@@ -144,8 +145,9 @@ Budgets
      - risk
      - Placement-ordered stitching.
      - Scan-wire check on the routed levels, over the whole block with the partition counted four
-       times: 4.26%, still open (runs/scan_wiring_block.rst). It counts the routed branch that only
-       the scan input uses on every link.
+       times: 4.01% on the final build, 3.99% in the rebuild before it, still open
+       (runs/scan_wiring_block.rst). It counts the routed branch that only the scan input uses on
+       every link.
 
 Second reading
 --------------

@@ -68,7 +68,9 @@ east (south edge) or north (west edge) of its VDD tap. The chip must connect its
 at these points at least. More connections only lower the drop.
 
 Power and IR drop are signed off at memory BIST, with all sixteen macros cycling together, which
-draws the most current of any workload. Sign-off reports no power at a functional workload, because
+draws the most current of any workload. The power is counted over the BIST alone, from the point
+where the testbench sees the BIST running to the point where it sees it done (6,818 to
+537,338 ns of the ``mbist`` run), not over the traffic that follows it. Sign-off reports no power at a functional workload, because
 the limits name the BIST run as the one workload of the power analysis. No functional figure has
 been estimated. It would take a power analysis of the final netlists with the activity of one of
 the testbench's traffic runs, which stay well below BIST in SRAM accesses because a carrier writes

@@ -3,8 +3,9 @@ Release notes: release 1.0
 
 Release 1.0 of the deframer delivers ``dfr_top``, the four-carrier deframer and frame buffer in IHP
 SG13G2 at 85 MHz, as one hard block with four copies of the hardened partition ``dfr_carrier``. The
-RTL is frozen at commit 55d9dca. The layouts are the build of 39f540b, and the figures below are
-those of its whole sign-off runs with the testbench of 735a34f.
+RTL is frozen at commit 55d9dca. This is a draft: release 1.0 is not made, since
+``signoff run --release`` needs nothing open and both levels still have open items. The layouts
+are the final build of this session (fourth whole runs, partition on 9be9f56, top on aca89a9).
 
 Views
 -----
@@ -44,13 +45,14 @@ State
      - Sign-off
      - Remarks
    * - ``dfr_carrier``
-     - PASS
-     - every check passed
-   * - ``dfr_top``
      - OPEN
-     - 30 checks passed. ``tap_tdo`` missed setup by 1.001 ns in scan shift and capture against the
-       20 ns TAP output budget. The revised limits time ``tap_tdo`` in the scan modes against the
-       scan ports' 16 ns, and the top has not been signed off against them yet.
+     - 28 checks passed; DRC is open on TM2.c alone, TopMetal2 density, which the top owns over the
+       partition (a ``tool:`` row)
+   * - ``dfr_top``
+     - not yet judged
+     - its whole run had passed every check it had finished when these notes were written (see
+       the fourth whole runs' record); its LVS item for the partition's inside is a ``tool:`` row,
+       with a project check in its place
 
 Main figures:
 
@@ -63,16 +65,16 @@ Main figures:
      - Release 1.0
    * - setup slack at the slow corner, func and mbist
      - >= 0
-     - partition +0.779 ns, top +1.181 ns
+     - partition +0.889 ns, top +0.781 ns
    * - hold slack, every mode
      - >= 0
-     - partition +0.115 ns, top +0.072 ns
+     - partition +0.121 ns, top +0.023 ns
    * - power at BIST
      - reported
-     - 213.8 mW, of which 52.31 mW in each partition
+     - 219.2 mW, of which 53.68 mW in each partition
    * - worst rail's IR drop at 1.25 x BIST power
      - < 2%
-     - 0.560% (VDD, top and partition added)
+     - 0.573% (VDD, top and partition added)
    * - BIST run, start to done
      - <= 48,000 cycles
      - 45,084
@@ -92,21 +94,24 @@ Main figures:
 Known limitations
 -----------------
 
-- The top is not signed off. Its one open item is ``tap_tdo`` in the scan modes, where the TAP only
-  holds SCAN_CFG and ``tap_tdo`` stays 0. Its slack against the revised 16 ns strobe is not yet
-  measured.
+- Neither level is signed off. The partition is open on TopMetal2 density (TM2.c), a layer that
+  it may not fill because the top owns it, and the top's LVS cannot take the partition as clean
+  while that stays open. Both are listed with ``tool:`` reasons, and a project check stands in for
+  the second.
+- Scan wiring reads 4.01% of the whole block's signal wire, against under 4%, set mostly by the
+  pin plan (each chain climbs from the south scan pins to the hub and back).
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
-- Power is reported at the BIST workload only. No functional-workload figure has been measured or
-  estimated.
-- The top's DRC ran without the kit's extra rules, which ran out of memory on the whole top. Neither
-  level has metal or Activ fill in the delivered GDS, and density was not checked. A fill trial of
-  the partition passed DRC with the density rules and LVS, but its TopMetal2 fill would clash with
-  the top's straps over the partitions.
-- The top's mutants catch 28 of 30 and the partition's 29 of 30. The three survivors remove the
-  reset of a register that is reloaded before it is read (the BIST invert register, a partition's
-  input-valid register and the descrambler's ``y_b``), which no testbench run can observe.
+- Power is reported at the BIST workload only, over the BIST's own window. No functional-workload
+  figure has been measured or estimated.
+- The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
+- Fill lives in the GDS only. Its effect on timing was measured on the first fill plan as a
+  grounded net (at most 0.351 ns of setup and 11 ps of hold at the top), not on the second.
+- The top's mutants caught 28 of 30 in the third whole runs and the partition's 29 of 30. The
+  three survivors remove the reset of a register that is reloaded before it is read (the BIST
+  invert register, a partition's input-valid register and the descrambler's ``y_b``), which no
+  testbench run can observe.
 - Sign-off's simulations use the testbench's own SRAM model, which was compared with the kit's
   functional model in simulation over 200,000 random cycles, not proven equivalent.
-- The scan-wire figure (top 3.39% of signal wire) leaves out flop outputs that feed both logic and
-  the next scan input.
+- The supply table of the integration notes still holds the currents of the third whole runs
+  (213.8 mW); it is regenerated from the top's report of the fourth runs once that run ends.

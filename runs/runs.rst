@@ -286,10 +286,43 @@ partition's timing views.
      - density fails on the notch; front-end deck killed (memory); lvs waits on the partition
      - 491,024
      - metal_fill.rst
+   * - Or-opt stitch, both levels rebuilt
+     - both
+     - scratch on 655c878 (first build of the session)
+     - filled GDS
+     - partition +1.138, top +1.150 (flow)
+     - 0
+     - +0.129, +0.067 (flow)
+     - 0
+     - 0
+     - n/a
+     - scan_wiring_block.rst (4.01%, 12 neighbours, 30 passes)
+   * - final build, partition
+     - dfr_carrier
+     - 9be9f56, empty build folder
+     - whole sign-off
+     - +0.889 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - TM2.c only (pending, the top owns TopMetal2)
+     - 455,897
+     - signoff_fourth_whole.rst
+   * - final build, top
+     - dfr_top
+     - 9be9f56 build, run on aca89a9
+     - whole sign-off (running when recorded)
+     - +0.781 (sign-off run files)
+     - 0
+     - +0.023 (sign-off run files)
+     - 0
+     - see the record
+     - n/a
+     - signoff_fourth_whole.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
-fill 8 s, GDS merge 25 s, metal fill 15 minutes (3.5 minutes in the partition). The partition takes about 1.5 minutes from synthesis to its views.
+fill 8 s, GDS merge 25 s, metal fill 16 minutes (3.5 minutes in the partition). The partition takes about 1.5 minutes from synthesis to its views.
 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
-signoff_second_whole.rst and signoff_third_whole.rst.
+signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst.

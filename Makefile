@@ -705,10 +705,28 @@ test-check-partition-run:
 	@grep "^FAIL" $(BROKEN_REPORT_CASE:.json=.txt)
 	@echo "check_partition_run rejects the failed short"
 
+# The top's windowed density markers, where the kit's deck flags windows that the notch cuts
+# (signoff/pending): each marker must be such a window and meet its limit by the deck's own figures.
+DENSITY_MARKERS := $(BUILD)/signoff/dfr_top/drc/density.lyrdb
+LOWER_RATIO_CASE := $(BUILD)/dfr_top/tests/lower_ratio.lyrdb
+.PHONY: check-density-markers test-check-density-markers
+check-density-markers:
+	@python3 scripts/check_density_markers.py $(DENSITY_MARKERS)
+
+test-check-density-markers:
+	@test -e $(DENSITY_MARKERS) || { echo "FAIL test-check-density-markers: $(DENSITY_MARKERS) does not exist"; exit 1; }
+	@mkdir -p $(dir $(LOWER_RATIO_CASE))
+	@python3 tests/cases/check_density_markers/lower_ratio.py $(DENSITY_MARKERS) $(LOWER_RATIO_CASE)
+	@if python3 scripts/check_density_markers.py $(LOWER_RATIO_CASE) > $(LOWER_RATIO_CASE:.lyrdb=.txt) 2>&1; then \
+	  echo "check_density_markers passed the low window"; exit 1; fi
+	@grep -q "^FAIL AFil.g2 at .*: 12.000% against the minimum" $(LOWER_RATIO_CASE:.lyrdb=.txt) || { echo "check_density_markers failed for another reason"; cat $(LOWER_RATIO_CASE:.lyrdb=.txt); exit 1; }
+	@grep "^FAIL" $(LOWER_RATIO_CASE:.lyrdb=.txt)
+	@echo "check_density_markers rejects the low window"
+
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
-  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run
+  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run check-density-markers
 
 .PHONY: project-checks
 project-checks:
@@ -775,7 +793,8 @@ test-flat-timing: $(CARRIER_TIMING_INPUTS)
 test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
-	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run; do \
+	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
+	  test-check-density-markers; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \

@@ -121,6 +121,26 @@ whose neighbour the new stitch chains a few microns away; the flow's own hold re
 +0.067 ns there at the fast corner. Both still cover the fill's effect measured on the first fill
 plan (at most 0.351 ns of setup and 11 ps of hold at the top).
 
+Top density
+-----------
+
+The top's density deck took 87 minutes (``KLayout DRC run for density table completed in
+5248.49 seconds``) and used the L as chip area (``Using prBoundary (189/0) for chip area:
+19873493.3376 um^2``). Every global rule passed. The windowed minimums flagged 75 windows of
+800 um: AFil.g2 19, M1Fil.h 11, M2Fil.h 11, M3Fil.h 12, M4Fil.h 11, M5Fil.h 11. Every one is cut
+by the notch (139,344 to 588,802 um2 of the window inside the L), and the deck's own text for each
+marker gives a ratio over that part which meets the 25% minimum with a gap of 0, for example::
+
+    M3Fil.h  window_bbox_um : (4000.000,2400.000) - (4800.000,3200.000)
+             window_area_um2 : 139344.000   layer_area_um2 : 69713.117
+             ratio_percent : 50.030   limit_percent : 25.000 (min)   gap_percent : 0.000
+
+The lowest ratios are 27.5% (Activ) and 26.8% (Metal3). An own reading of the filled GDS over
+the same cut windows agreed (Activ 27.7%, Metal3 50.0% in the window above). The deck flags the
+window by a measure that does not follow the boundary and then reports it over the boundary, so
+the markers are listed as ``tool:`` rows and ``make check-density-markers`` stands in for them.
+The rows were written after the run had started and are not read by it.
+
 Project checks and simulations on this build
 --------------------------------------------
 

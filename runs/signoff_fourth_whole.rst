@@ -136,9 +136,9 @@ marker gives a ratio over that part which meets the 25% minimum with a gap of 0,
              ratio_percent : 50.030   limit_percent : 25.000 (min)   gap_percent : 0.000
 
 The lowest ratios are 27.5% (Activ) and 26.8% (Metal3). An own reading of the filled GDS over
-the same cut windows agreed (Activ 27.7%, Metal3 50.0% in the window above). The deck flags the
-window by a measure that does not follow the boundary and then reports it over the boundary, so
-the markers are listed as ``tool:`` rows and ``make check-density-markers`` stands in for them.
+the same cut windows agreed (Activ 27.7%, Metal3 50.0% in the window above). The deck's flag
+disagrees with its own figures for the same window, only where the boundary cuts it, so the
+markers are listed as ``tool:`` rows and ``make check-density-markers`` stands in for them.
 The rows were written after the run had started and are not read by it.
 
 Project checks and simulations on this build

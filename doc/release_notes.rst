@@ -49,10 +49,10 @@ State
      - 28 checks passed; DRC is open on TM2.c alone, TopMetal2 density, which the top owns over the
        partition (a ``tool:`` row)
    * - ``dfr_top``
-     - not yet judged
-     - its whole run had passed every check it had finished when these notes were written (see
-       the fourth whole runs' record); its LVS item for the partition's inside is a ``tool:`` row,
-       with a project check in its place
+     - no verdict
+     - its whole run was killed for memory after 43 minutes with 23 checks passed and none failed;
+       with fill, its DRC and LVS do not fit side by side in 47 GB. Its LVS item for the
+       partition's inside is a ``tool:`` row, with a project check in its place
 
 Main figures:
 

@@ -311,12 +311,12 @@ partition's timing views.
    * - final build, top
      - dfr_top
      - 9be9f56 build, run on aca89a9
-     - whole sign-off (running when recorded)
+     - whole sign-off, killed for memory after 43 minutes (23 checks passed)
      - +0.781 (sign-off run files)
      - 0
      - +0.023 (sign-off run files)
      - 0
-     - see the record
+     - density: 75 notch-cut windows (tool:); main decks not finished
      - n/a
      - signoff_fourth_whole.rst
 

@@ -24,7 +24,8 @@ The RTL is unchanged (frozen at 55d9dca). The pictures in ``runs/images`` show t
    dfr_top.def      cbfb893f4745c746c5bc2a412c7a402cd8961d4029969a87d84aa451f3a1149e
    dfr_top.gds      5f98f91746cdca17e8d5bdf6c1968c88acd613d5002e5d7684b10e807cb6bc3b
 
-The partition's run started on 9be9f56 and the top's on aca89a9, side by side on 8 threads each.
+The partition's run started on 9be9f56 and the top's on aca89a9, side by side on 8 threads each;
+the top's was killed for memory (below).
 Between the two commits only the top's configuration (the partition's power stated as
 ``macro_mw``, so that the top did not read the partition's report while that run rewrote it),
 ``signoff/pending`` and records changed; no input of the partition's run changed.
@@ -84,13 +85,22 @@ Top
 
 .. code-block:: text
 
-   signoff run signoff/dfr_top.toml --record -j 8           (started 18:22, still running)
+   signoff run signoff/dfr_top.toml --record -j 8           (started 18:22)
+   ...
+   PASS  sdc          40 of 40 items passed, 2434 s
+   Command terminated by signal 9
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 43:37.62
+   Maximum resident set size (kbytes): 25394164
 
-When this record was written the top's run had passed lock, rebuilt (the four generated doc
-tables equal the rebuilt ones), design, size, structure, equiv, bench, crossings, antenna,
-placement, rtl, grid, coverage, parasitics, electrical, slack, corners, power, macros, exceptions,
-constrained, clocks and sdc. Its DRC had reached the density deck's windowed metal rules. Read
-from the run's own files (its timing tables and IR log), before its report was written:
+The system's out-of-memory killer ended the run after 43 minutes. By then it had passed lock,
+rebuilt (the four generated doc tables equal the rebuilt ones), design, size, structure, equiv,
+bench, crossings, antenna, placement, rtl, grid, coverage, parasitics, electrical, slack,
+corners, power, macros, exceptions, constrained, clocks and sdc, and failed nothing. Sign-off's own
+process held 25 GB while it prepared LVS, the DRC decks ran beside it, and CI had started on the
+same machine a few minutes before. The DRC decks that it had started ran on without it: the
+density deck to its end (below), the front-end deck until it held 35.7 GB alone, when it was
+stopped. The top therefore has no verdict on this build, and its LVS and its main DRC decks have
+no result with fill. Read from the run's own files (its timing tables and IR log):
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +134,7 @@ plan (at most 0.351 ns of setup and 11 ps of hold at the top).
 Top density
 -----------
 
-The top's density deck took 87 minutes (``KLayout DRC run for density table completed in
+The top's density deck (started by the top's run, which then ended) took 87 minutes (``KLayout DRC run for density table completed in
 5248.49 seconds``) and used the L as chip area (``Using prBoundary (189/0) for chip area:
 19873493.3376 um^2``). Every global rule passed. The windowed minimums flagged 75 windows of
 800 um: AFil.g2 19, M1Fil.h 11, M2Fil.h 11, M3Fil.h 12, M4Fil.h 11, M5Fil.h 11. Every one is cut
@@ -139,7 +149,7 @@ The lowest ratios are 27.5% (Activ) and 26.8% (Metal3). An own reading of the fi
 the same cut windows agreed (Activ 27.7%, Metal3 50.0% in the window above). The deck's flag
 disagrees with its own figures for the same window, only where the boundary cuts it, so the
 markers are listed as ``tool:`` rows and ``make check-density-markers`` stands in for them.
-The rows were written after the run had started and are not read by it.
+The rows were written after the run had ended.
 
 Project checks and simulations on this build
 --------------------------------------------

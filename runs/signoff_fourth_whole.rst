@@ -131,6 +131,30 @@ whose neighbour the new stitch chains a few microns away; the flow's own hold re
 +0.067 ns there at the fast corner. Both still cover the fill's effect measured on the first fill
 plan (at most 0.351 ns of setup and 11 ps of hold at the top).
 
+Top, the remaining checks but DRC
+---------------------------------
+
+A second run on 734c717 (same build, same inputs) took the checks that the killed run had not
+reached, all but DRC, alone on the machine but for CI::
+
+    signoff run signoff/dfr_top.toml --only lvs,ir,gatesim,mutants,routing,levels,goals,faults -j 8
+    PASS  gatesim      24 of 24 items passed, 1492 s
+    PASS  routing      6 of 6 items passed, 1578 s
+    OPEN  lvs          10 of 11 items passed, 1909 s
+          error inside/dfr_carrier: nothing shows that this macro is clean ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed, 1958 s
+    PASS  mutants      2 of 2 items passed, 2111 s
+    OPEN  levels       0 of 1 items passed (dfr_carrier's report says OPEN, listed at its level)
+    ERROR goals        (the bench figures are not measured in a run without the bench)
+
+The top's LVS on the filled GDS passed every item but the partition's inside, which is the
+``tool:`` row (``make check-partition-run`` passes). IR at BIST power: VDD 0.45%, VSS 0.24% of
+1.2 V, with each partition at 53.68 mW, so the whole block's worst rail, VDD, reads
+(0.445% + 0.013%) x 1.25 = 0.573% against 2%. Mutants: 28 of 30 caught in all modules (the
+survivors are the two resets named in the README), 17 of 20 in control. The goals errors come
+from ``--only`` leaving the bench out and say nothing of the goals; the whole runs judge them.
+The top's main DRC decks with fill have no result on this build.
+
 Top density
 -----------
 

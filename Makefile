@@ -365,7 +365,7 @@ DOC_PYTHON := python3
 pins_by_edge = $(DOC_PYTHON) scripts/pins_by_edge.py --def $(1) --source-name $(TOP_FINAL)/dfr_top.def \
   --out $(2)/integration_pins.rst --summary $(2)/integration_pin_summary.rst
 supply_taps = $(DOC_PYTHON) scripts/supply_taps.py --config signoff/dfr_top.toml --ir-dir $(1) \
-  --top-report $(SIGNOFF_OUT)/dfr_top/report.json --partition-report $(SIGNOFF_OUT)/dfr_carrier/report.json \
+  --top-report $(SUPPLY_RUN)/report.json --partition-report $(SIGNOFF_OUT)/dfr_carrier/report.json \
   --out $(2)/integration_supply.rst
 scan_definition = $(DOC_PYTHON) scripts/scan_definition.py --top $(1) --partition $(CARRIER_CHAINS) \
   --out $(2)/scan_definition_chains.rst
@@ -379,9 +379,13 @@ doc-pins:
 	@mkdir -p $(DOCS_OUT)
 	@$(call pins_by_edge,$(TOP_FINAL)/dfr_top.def,$(DOCS_OUT))
 
+# The top's run whose IR analysis and report the supply table reads: its whole run by default, or
+# the folder of a run with --only and its own --out, such as SUPPLY_RUN=build/so_top_rest2.
+SUPPLY_RUN ?= $(SIGNOFF_OUT)/dfr_top
+
 doc-supply:
 	@mkdir -p $(DOCS_OUT)
-	@$(call supply_taps,$(SIGNOFF_OUT)/dfr_top/ir,$(DOCS_OUT))
+	@$(call supply_taps,$(SUPPLY_RUN)/ir,$(DOCS_OUT))
 
 doc-scan:
 	@mkdir -p $(DOCS_OUT)

@@ -902,6 +902,61 @@ netlist-sims:
 	if [ -n "$$failed" ]; then echo "netlist simulations failed:$$failed"; exit 1; fi; \
 	echo "netlist simulations: every one passed"
 
+# Power from simulated activity, an estimate of our own beside sign-off's
+# Sign-off counts power at BIST. For the integration notes the whole block's power is also
+# estimated at the functional workload: the testbench's sustained run ("workload") on both final
+# netlists, with every net's activity dumped over a window of steady traffic, and the BIST run
+# over a window of the BIST, which compares the estimate with sign-off's figure. Both levels'
+# netlists are read as one design at the typical corner with their extracted parasitics.
+# Windows (ns): in the workload run all four carriers take a symbol nearly every cycle from 25 us
+# to 425 us. From 325 to 375 us the decoder ports deliver 4,014 words, 0.94 a cycle against 0.61
+# over the whole run (the PROFILE lines of the run's log give each 25 us, counted up to the time
+# printed). The BIST runs from about 7 us to 548 us.
+POWER_DIR := $(BUILD)/dfr_top/power
+POWER_WINDOW_workload := 325000 375000
+POWER_WINDOW_mbist := 250000 300000
+POWER_BENCH := rtl/dfr_pkg.sv tb/dfr_model_pkg.sv tb/dfr_tb_pkg.sv tb/dfr_tb_ahb.sv tb/dfr_tb_tap.sv \
+  tb/dfr_tb_source.sv tb/dfr_tb_sink.sv tb/dfr_tb.sv tests/power/dfr_activity_dump.sv tests/power/dfr_power_tb.sv
+POWER_LIBS := $(LIB_typ) $(SRAM_LIB_typ)
+
+.PHONY: power-estimate test-power-estimate
+# The VCD files are kept for the test below, which reads the workload's again.
+.PRECIOUS: $(POWER_DIR)/%.vcd
+# The final netlists are not rebuilt from here: the run fails if one is missing.
+$(POWER_DIR)/%.vcd: $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/$*.full.vcd
+	@$(call netlist_sim_run,$(TOP_NETLISTS),power run $*,dfr_top,dfr_power_tb, \
+	  $(POWER_BENCH) $(TOP_NETLISTS) $(CELL_MODELS) $(SRAM_MODEL) $(SRAM_CORE_MODEL) +test=$* +period_ns=11.764 \
+	  +dump_from_ns=$(word 1,$(POWER_WINDOW_$*)) +dump_to_ns=$(word 2,$(POWER_WINDOW_$*)) +dump_file=$(@D)/$*.full.vcd \
+	  +profile_ns=25000,tb,$(@D)/$*.sim.txt); \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(@D)/$*.sim.txt || [ $$(grep -c "^DUMP " $(@D)/$*.sim.txt) -ne 2 ]; then \
+	  echo "FAIL power run $*: the bench did not pass with its window dumped ($$seconds s), see $(@D)/$*.sim.txt"; \
+	  tail -5 $(@D)/$*.sim.txt; exit 1; \
+	fi; \
+	echo "PASS power run $* of dfr_top: bench passed, window dumped ($$seconds s)"
+	@python3 scripts/vcd_window.py $(@D)/$*.full.vcd $@
+	@rm -f $(@D)/$*.full.vcd
+
+$(POWER_DIR)/%.csv: $(POWER_DIR)/%.vcd scripts/activity_power.tcl
+	@$(call run_timing,scripts/activity_power.tcl,DESIGN_TOP=dfr_top LIB_FILES="$(POWER_LIBS)" \
+	  NETLISTS="$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v" SPEF_FILES="$(call top_parasitics,typ)" \
+	  SDC_FILE=constraints/dfr_top/func.sdc VCD_FILE=$< VCD_SCOPE=dfr_power_tb/bench/dut RESULT=$@) \
+	  > $(POWER_DIR)/$*.power.txt 2>&1 || { tail -20 $(POWER_DIR)/$*.power.txt; exit 1; }
+	@grep "^activity_power: total" $(POWER_DIR)/$*.power.txt
+
+power-estimate: $(POWER_DIR)/workload.csv $(POWER_DIR)/mbist.csv
+
+# The workload's activity read under the testbench's scope instead of the design's: no pin of the
+# design gets its activity from the file, and the script must fail
+test-power-estimate: $(POWER_DIR)/workload.vcd
+	@$(call run_timing,scripts/activity_power.tcl,DESIGN_TOP=dfr_top LIB_FILES="$(POWER_LIBS)" \
+	  NETLISTS="$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v" SPEF_FILES="$(call top_parasitics,typ)" \
+	  SDC_FILE=constraints/dfr_top/func.sdc VCD_FILE=$< VCD_SCOPE=dfr_power_tb/bench RESULT=$(POWER_DIR)/wrong_scope.csv) \
+	  > $(POWER_DIR)/wrong_scope.txt 2>&1 && { echo "activity_power passed a VCD file read under the wrong scope"; exit 1; }; \
+	grep "^FAIL activity_power" $(POWER_DIR)/wrong_scope.txt || { echo "activity_power failed for another reason"; tail -5 $(POWER_DIR)/wrong_scope.txt; exit 1; }; \
+	echo "activity_power rejects the VCD file read under the wrong scope"
+
 # Spoiled inputs on which each simulation must fail
 .PHONY: test-sim-scan test-sim-reset test-sim-tap test-netlist-sims
 

@@ -70,11 +70,54 @@ at these points at least. More connections only lower the drop.
 Power and IR drop are signed off at memory BIST, with all sixteen macros cycling together, which
 draws the most current of any workload. The power is counted over the BIST alone, from the point
 where the testbench sees the BIST running to the point where it sees it done (6,818 to
-537,338 ns of the ``mbist`` run), not over the traffic that follows it. Sign-off reports no power at a functional workload, because
-the limits name the BIST run as the one workload of the power analysis. No functional figure has
-been estimated. It would take a power analysis of the final netlists with the activity of one of
-the testbench's traffic runs, which stay well below BIST in SRAM accesses because a carrier writes
-at most one word every fifth cycle and a port reads one word a cycle.
+537,338 ns of the ``mbist`` run), not over the traffic that follows it. Sign-off reports no power
+at a functional workload, because the limits name the BIST run as the one workload of the power
+analysis.
+
+The functional figure below is an estimate of the project's own (``make power-estimate``): the
+testbench's sustained ``workload`` run on both final netlists, with the activity of every net
+dumped over 50 us in which all four carriers take a symbol nearly every cycle and the decoder
+ports deliver 0.94 words a cycle (0.61 over the whole run), and both levels read as one design at
+the typical corner with their extracted parasitics. The same method over 50 us of the BIST gives
+219.9 mW, against sign-off's 219.2 mW, so the two figures compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload (typical corner, 1.2 V, 25 C)
+     - Whole block
+     - Flops
+     - Logic
+     - Clock tree
+     - SRAMs
+     - Source
+   * - BIST, sixteen SRAMs cycling
+     - 219.2 mW
+     -
+     -
+     -
+     -
+     - sign-off power (each partition 53.68 mW, the top's own cells 4.50 mW)
+   * - BIST, 250 to 300 us of the ``mbist`` run
+     - 219.9 mW
+     - 19.5 mW
+     - 7.0 mW
+     - 17.6 mW
+     - 175.7 mW
+     - estimate
+   * - Functional, 325 to 375 us of the ``workload`` run
+     - 76.3 mW
+     - 42.2 mW
+     - 9.4 mW
+     - 20.3 mW
+     - 4.4 mW
+     - estimate
+
+At the functional workload the flops and the clock tree take most of the power, since every
+carrier's datapath is clocked nearly every cycle, while the SRAMs see at most one write every
+fifth cycle a carrier and one read a cycle a port. In the BIST no symbol arrives, so the flops
+behind clock gates hold still, and the sixteen SRAMs take four fifths of the power. The functional window is busier at the decoder ports
+than the run's mean, so the figure leans high. Leakage is under 0.06 mW at this corner.
 
 .. include:: integration_supply.rst
 

@@ -714,6 +714,24 @@ test-check-partition-run:
 DENSITY_MARKERS := $(BUILD)/signoff/dfr_top/drc/density.lyrdb
 LOWER_RATIO_CASE := $(BUILD)/dfr_top/tests/lower_ratio.lyrdb
 .PHONY: check-density-markers test-check-density-markers
+# Metal1 pins off the 5 nm grid: only the kit's SRAM may draw them (the stand-in for the top's
+# drc:rule/metal1_pin_Offgrid, see signoff/pending)
+OFFGRID_CASE := $(BUILD)/tests/check_offgrid_pins/shifted_pin.gds
+.PHONY: check-offgrid-pins test-check-offgrid-pins
+check-offgrid-pins:
+	@test -e $(TOP_FINAL)/dfr_top.gds || { echo "FAIL check-offgrid-pins: $(TOP_FINAL)/dfr_top.gds does not exist"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_offgrid_pins.py $(TOP_FINAL)/dfr_top.gds dfr_top
+
+test-check-offgrid-pins:
+	@test -e $(CARRIER_FINAL)/dfr_carrier.gds || { echo "FAIL test-check-offgrid-pins: $(CARRIER_FINAL)/dfr_carrier.gds does not exist"; exit 1; }
+	@mkdir -p $(dir $(OFFGRID_CASE))
+	@$(PYTHON_EXE) tests/cases/check_offgrid_pins/shifted_pin.py $(CARRIER_FINAL)/dfr_carrier.gds $(OFFGRID_CASE)
+	@if $(PYTHON_EXE) scripts/check_offgrid_pins.py $(OFFGRID_CASE) dfr_carrier > $(OFFGRID_CASE:.gds=.txt) 2>&1; then \
+	  echo "check_offgrid_pins passed the shifted pin"; exit 1; fi
+	@grep -q "^FAIL off-grid Metal1 pin in dfr_carrier" $(OFFGRID_CASE:.gds=.txt) || { echo "check_offgrid_pins failed for another reason"; cat $(OFFGRID_CASE:.gds=.txt); exit 1; }
+	@grep "^FAIL" $(OFFGRID_CASE:.gds=.txt)
+	@echo "check_offgrid_pins rejects the shifted pin"
+
 check-density-markers:
 	@python3 scripts/check_density_markers.py $(DENSITY_MARKERS)
 
@@ -730,7 +748,8 @@ test-check-density-markers:
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
-  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run check-density-markers
+  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run check-density-markers \
+  check-offgrid-pins
 
 .PHONY: project-checks
 project-checks:
@@ -798,7 +817,7 @@ test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
 	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
-	  test-check-density-markers; do \
+	  test-check-density-markers test-check-offgrid-pins; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \

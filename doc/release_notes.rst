@@ -5,7 +5,7 @@ Release 1.0 of the deframer delivers ``dfr_top``, the four-carrier deframer and 
 SG13G2 at 85 MHz, as one hard block with four copies of the hardened partition ``dfr_carrier``. The
 RTL is frozen at commit 55d9dca. This is a draft: release 1.0 is not made, since
 ``signoff run --release`` needs nothing open and both levels still have open items. The layouts
-are the final build of this session (fourth whole runs, partition on 9be9f56, top on aca89a9).
+are the final build (partition whole run on 9be9f56, top runs in parts on b50acda and 734c717).
 
 Views
 -----
@@ -49,10 +49,12 @@ State
      - 28 checks passed; DRC is open on TM2.c alone, TopMetal2 density, which the top owns over the
        partition (a ``tool:`` row)
    * - ``dfr_top``
-     - no verdict
-     - its whole run was killed for memory after 43 minutes with 23 checks passed and none failed;
-       with fill, its DRC and LVS do not fit side by side in 47 GB. Its LVS item for the
-       partition's inside is a ``tool:`` row, with a project check in its place
+     - no whole run
+     - its whole run does not fit in 47 GB (DRC decks and LVS side by side), so every check ran in
+       parts on the same build: all passed but ``levels`` (the partition is OPEN), DRC's
+       ``metal1_pin_Offgrid`` on the kit SRAM's own pins and the notch-cut density windows (both
+       ``tool:`` rows with project checks in their place), and LVS's item for the partition's
+       inside (a ``tool:`` row)
 
 Main figures:
 
@@ -102,9 +104,13 @@ Known limitations
   pin plan (each chain climbs from the south scan pins to the hub and back).
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
-- Power is reported at the BIST workload only, over the BIST's own window. No functional-workload
-  figure has been measured or estimated.
+- Power is signed off at the BIST workload only, over the BIST's own window. The functional
+  figure (76.3 mW) is an estimate of the project's own from 50 us of the testbench's workload run
+  on the final netlists; the same method gives 219.9 mW at BIST against sign-off's 219.2 mW.
 - The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
+- The top's DRC flags 4,096 Metal1 pins that the kit's SRAM draws 1 nm off the 5 nm grid
+  (``metal1_pin_Offgrid``), which sign-off reads inside the partition's GDS at the top only.
+- The top has no whole sign-off run: it needs more than the 47 GB of the machine it ran on.
 - Fill lives in the GDS only. Its effect on timing was measured on the first fill plan as a
   grounded net (at most 0.351 ns of setup and 11 ps of hold at the top), not on the second.
 - The top's mutants caught 28 of 30 in the third whole runs and the partition's 29 of 30. The
@@ -113,5 +119,3 @@ Known limitations
   testbench run can observe.
 - Sign-off's simulations use the testbench's own SRAM model, which was compared with the kit's
   functional model in simulation over 200,000 random cycles, not proven equivalent.
-- The supply table of the integration notes still holds the currents of the third whole runs
-  (213.8 mW); it is regenerated from the top's report of the fourth runs once that run ends.

@@ -319,10 +319,33 @@ partition's timing views.
      - density: 75 notch-cut windows (tool:); main decks not finished
      - n/a
      - signoff_fourth_whole.rst
+   * - final build, top, in parts
+     - dfr_top
+     - b50acda (734c717 for LVS)
+     - every check, in runs with --only: DRC alone on -j 2, the rest on -j 8
+     - +0.781 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - metal1_pin_Offgrid on the kit SRAM's own pins (tool:), 75 notch-cut windows (tool:)
+     - 492,209
+     - signoff_top_parts.rst
+   * - power estimate, functional workload
+     - both
+     - c0865a8
+     - workload and mbist runs on the final netlists, activity over 50 us
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_estimate.rst (76.3 mW workload, 219.9 mW BIST)
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
 fill 8 s, GDS merge 25 s, metal fill 16 minutes (3.5 minutes in the partition). The partition takes about 1.5 minutes from synthesis to its views.
 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
-signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst.
+signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst; the top's runs in
+parts on the final build in signoff_top_parts.rst.

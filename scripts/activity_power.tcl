@@ -10,39 +10,21 @@ foreach name {LIB_FILES NETLISTS SPEF_FILES SDC_FILE VCD_FILE VCD_SCOPE DESIGN_T
     error "activity_power: $name is not set"
   }
 }
-foreach path [concat $::env(NETLISTS) $::env(SDC_FILE) $::env(VCD_FILE)] {
+foreach path [list $::env(SDC_FILE) $::env(VCD_FILE)] {
   if {![file exists $path]} {
     error "activity_power: no file $path"
   }
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-foreach path $::env(NETLISTS) {
-  read_verilog $path
-}
-link_design $::env(DESIGN_TOP)
-
-foreach {path instances} $::env(SPEF_FILES) {
-  if {![file exists $path]} {
-    error "activity_power: no parasitics $path"
-  }
-  foreach instance $instances {
-    if {$instance eq "-"} {
-      read_spef $path
-    } else {
-      read_spef -path $instance $path
-    }
-  }
-}
+source [file join [file dirname [info script]] read_levels.tcl]
+read_levels_design activity_power
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)
 
-# Activity coverage: the VCD must have set the activity of nearly every pin
+# Activity coverage: the VCD file must set the activity of every pin
 sta::redirect_string_begin
 report_activity_annotation
 set annotation [sta::redirect_string_end]

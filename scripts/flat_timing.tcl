@@ -8,37 +8,9 @@ switch -- $corner {
 }
 set check_name [expr {$check eq "max" ? "setup" : "hold"}]
 
-foreach path $::env(NETLISTS) {
-  if {![file exists $path]} {
-    error "flat_timing: no netlist $path"
-  }
-}
-foreach {path instances} $::env(SPEF_FILES) {
-  if {![file exists $path]} {
-    error "flat_timing: no parasitics $path"
-  }
-}
-
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-foreach path $::env(NETLISTS) {
-  read_verilog $path
-}
-link_design $::env(DESIGN_TOP)
-
-# Parasitics
-# A partition's file describes one copy and is read once for each instance; "-" stands for the
-# level itself.
-foreach {path instances} $::env(SPEF_FILES) {
-  foreach instance $instances {
-    if {$instance eq "-"} {
-      read_spef $path
-    } else {
-      read_spef -path $instance $path
-    }
-  }
-}
+# Netlists and parasitics
+source [file join [file dirname [info script]] read_levels.tcl]
+read_levels_design flat_timing
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

@@ -212,10 +212,13 @@ set ports [edge_ports $pins_notch_floor]
 set start [snap_up [expr {$notch_x + $pin_gap_corner}] $track_x]
 place_row $ports $pin_layers_up $start [expr {$notch_y - 0.5}] $pin_step_floor 0 $up_size
 
-# AHB, TAP and scan: south edge, in the two channels
+# AHB, TAP and scan: south edge, in the two channels. The east channel's chains take their
+# scan ports first, so that the west channel's buses leave them out.
 set channel_lefts [lmap name [lrange $partition_row 0 1] {microns [[[$block findInst $name] getBBox] xMax]}]
-foreach prefixes [list $pins_channel_west $pins_channel_east] left $channel_lefts {
-  set ports [edge_ports $prefixes]
+set east_scan [concat {*}[lmap chain $pins_channel_east_scan {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
+set east_ports [edge_ports [concat $pins_channel_east $east_scan]]
+set west_ports [edge_ports $pins_channel_west]
+foreach ports [list $west_ports $east_ports] left $channel_lefts {
   set span [expr {([llength $ports] - 1) * $pin_step_channel}]
   if {$span > $channel - 4 * $track_x} {
     error "floorplan: [llength $ports] pins do not fit the channel at $left"

@@ -11,12 +11,16 @@ set notch_margin 7.56
 set pin_keepout_side 60.0
 set pin_keepout_depth 50.0
 
-# Pins, by edge, as port prefixes in order along the edge
+# Pins, by edge, as port prefixes, ports or buses in order along the edge
 set pins_west {car0_ clk rst_n car1_ car2_ car3_}
 set pins_notch_side {dec0_ dec1_}
 set pins_notch_floor {dec2_}
-set pins_channel_west {scan_en scan_in scan_out tck trst_n tap_ ahb_hreadyout ahb_hresp ahb_hrdata}
-set pins_channel_east {hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}
+# Chains 12 to 15 end in u_car3, east of the east channel: their scan ports sit there, so that
+# the chains' return from u_car3's pins to the south edge doesn't cross u_car2 to the west
+# channel (about 1,750 um each). AHB controls move to the west channel to make room.
+set pins_channel_west {scan_en scan_in scan_out tck trst_n tap_ ahb_hreadyout ahb_hresp ahb_hrdata ahb_htrans ahb_hwrite ahb_hsize}
+set pins_channel_east {hclk hresetn ahb_hsel ahb_haddr ahb_hwdata ahb_hready}
+set pins_channel_east_scan {12 13 14 15}
 set pin_layers_across {Metal3 Metal5}
 set pin_layers_up {Metal2 Metal4}
 set pin_step_side 1.68

@@ -171,7 +171,8 @@ grid), and ``u_car0`` in MX in the west arm, its pins facing south into the hub.
 high, runs across the full width and meets the notch's horizontal edge, and a strip east of ``u_car0``
 reaches the notch's vertical edge. Carrier inputs enter on the west edge, ``dec0`` and ``dec1`` on the
 notch's vertical edge, ``dec2`` on its horizontal edge, and AHB-Lite, TAP and scan on the south edge
-at the channels. TopMetal2 straps (east-west, 12 um at 40 um a net) cover the whole L, TopMetal1 pairs
+at the channels: the scan ports of chains 12 to 15, which end in ``u_car3``, in the east channel, the
+other scan ports in the west one. TopMetal2 straps (east-west, 12 um at 40 um a net) cover the whole L, TopMetal1 pairs
 run in the hub and the channels, and the TopMetal2 straps cross every partition's TopMetal1 pins
 along their length. Six TopMetal2 taps a rail feed the grid from the south and west edges.
 

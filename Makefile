@@ -380,7 +380,7 @@ doc-pins:
 	@$(call pins_by_edge,$(TOP_FINAL)/dfr_top.def,$(DOCS_OUT))
 
 # The top's run whose IR analysis and report the supply table reads: its whole run by default, or
-# the folder of a run with --only and its own --out, such as SUPPLY_RUN=build/so_top_rest2.
+# the folder of a run with --only and its own --out, such as SUPPLY_RUN=build/so_top_rest3.
 SUPPLY_RUN ?= $(SIGNOFF_OUT)/dfr_top
 
 doc-supply:
@@ -941,8 +941,12 @@ POWER_LIBS := $(LIB_typ) $(SRAM_LIB_typ)
 .PHONY: power-estimate test-power-estimate
 # The VCD files are kept for the test below, which reads the workload's again.
 .PRECIOUS: $(POWER_DIR)/%.vcd
-# The final netlists are not rebuilt from here: the run fails if one is missing.
-$(POWER_DIR)/%.vcd: $(POWER_BENCH)
+# The final netlists are not rebuilt from here: the run fails if one is missing. The runs and the
+# analysis are redone when the netlists' or parasitics' content changes.
+$(POWER_DIR)/netlists.sum: FORCE
+	$(call input_sum,$@,$(TOP_NETLISTS) $(TOP_FINAL)/dfr_top_typ.spef $(CARRIER_FINAL)/dfr_carrier_typ.spef,power)
+
+$(POWER_DIR)/%.vcd: $(POWER_BENCH) $(POWER_DIR)/netlists.sum
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/$*.full.vcd
 	@$(call netlist_sim_run,$(TOP_NETLISTS),power run $*,dfr_top,dfr_power_tb, \
@@ -957,7 +961,7 @@ $(POWER_DIR)/%.vcd: $(POWER_BENCH)
 	@python3 scripts/vcd_window.py $(@D)/$*.full.vcd $@
 	@rm -f $(@D)/$*.full.vcd
 
-$(POWER_DIR)/%.csv: $(POWER_DIR)/%.vcd scripts/activity_power.tcl
+$(POWER_DIR)/%.csv: $(POWER_DIR)/%.vcd scripts/activity_power.tcl $(POWER_DIR)/netlists.sum
 	@$(call run_timing,scripts/activity_power.tcl,DESIGN_TOP=dfr_top LIB_FILES="$(POWER_LIBS)" \
 	  NETLISTS="$(CARRIER_FINAL)/dfr_carrier.v $(TOP_FINAL)/dfr_top.v" SPEF_FILES="$(call top_parasitics,typ)" \
 	  SDC_FILE=constraints/dfr_top/func.sdc VCD_FILE=$< VCD_SCOPE=dfr_power_tb/bench/dut RESULT=$@) \

@@ -145,8 +145,8 @@ Budgets
      - risk
      - Placement-ordered stitching.
      - Scan-wire check on the routed levels, over the whole block with the partition counted four
-       times: 4.01% on the final build, 3.99% in the rebuild before it, still open
-       (runs/scan_wiring_block.rst). It counts the routed branch that only the scan input uses on
+       times: 3.89% on the final build, after the scan ports of u_car3's chains moved to the east
+       channel (4.01% before), closed (runs/scan_wiring_block.rst). It counts the routed branch that only the scan input uses on
        every link.
 
 Second reading

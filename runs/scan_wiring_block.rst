@@ -156,10 +156,10 @@ corner, hold at the fast one, worst over func and mbist) moved from +0.983 to +0
 the top. The scan-shift simulations of both final netlists pass with the new order (every chain's
 pattern arrives after the chain file's length).
 
-What still limits it
---------------------
+What limited it before attempt 4
+--------------------------------
 
-The top's share is set by the pin plan: every chain climbs the channel from ``scan_in`` at the
+The top's share was set by the pin plan: every chain climbs the channel from ``scan_in`` at the
 south edge to the hub and comes back from its partition's ``scan_out`` pin to the south edge (up
 to about 4,500 um for the arm's chains 12 to 15 and 3,400 um for ``u_car1``'s). A chain of the top that
 picked up top flops on its way back from the partition to ``scan_out`` would not shorten this,
@@ -167,3 +167,51 @@ since the return is counted back to the first point that another load uses. A tr
 order with the west-to-east grouping read 174,411 um at the top, against 171,095 um for the order
 kept, on the stitch before Or-opt (attempt 2). The three attempts are the insertion and two-opt
 (attempt 1), that order (attempt 2) and the Or-opt pass (attempt 3).
+
+East scan ports for u_car3's chains (attempt 4)
+-----------------------------------------------
+
+Cause: every scan port stood in the west channel, between ``u_car1`` and ``u_car2``. Chains 12 to
+15 end in ``u_car3``, east of the east channel, so each came back from ``u_car3``'s pins across
+the whole of ``u_car2`` to the west channel, 4,448 to 4,501 um a return, the longest links of the
+top.
+
+Fix (a80a033): ``scan_in[12..15]`` and ``scan_out[12..15]`` sit in the east channel, which
+``u_car3``'s chains reach without crossing another partition; the AHB controls ``ahb_htrans``,
+``ahb_hwrite`` and ``ahb_hsize`` move to the west channel to make room (70 and 76 pins, of 80 that
+a channel takes at 0.48 um). Every scan pin stays on the south edge at a channel, as the plan
+has it. The top alone was rebuilt from its floorplan with the same stitch; the partition is
+unchanged. Chain lengths are unchanged (1,513 and 1,514); the ``hclk`` flops, which go into the
+chains as one block at their median, now form part of chain 1 in place of chain 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Partition scan wire
+     - Partition share
+     - Top scan wire
+     - Top share
+     - Whole block
+   * - final build, all scan ports in the west channel (before)
+     - 45,547 um
+     - 3.13%
+     - 166,327 um
+     - 5.78%
+     - 4.01%
+   * - scan ports of chains 12 to 15 in the east channel (after)
+     - 45,547 um
+     - 3.13%
+     - 157,198 um
+     - 5.42%
+     - 3.89%
+
+The whole block now reads 3.89% (339,387 um of scan wire in 8,719,086 um of signal wire), under
+the 4% target by 0.11 points; every link of both levels is read from the routed wire. The returns
+of chains 12 to 15 fell to 2,662 to 2,707 um, and the sixteen returns to the south edge together
+from 52,377 to 45,291 um; the rest of the gain is in the links from ``scan_in`` up to the first
+flop. The routed stage's own timing of the top (setup at the slow corner, hold at the fast one)
+moved from +1.102 to +1.251 ns in func and mbist, from +0.592 to +0.807 ns in the scan modes,
+and from +0.067 to +0.065 ns of hold. What remains of the top's scan wire is mostly the climb from
+the south edge to the hub and back, about 1,700 um each way a chain, which the plan's scan pins on
+the south edge set.

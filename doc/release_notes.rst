@@ -5,7 +5,8 @@ Release 1.0 of the deframer delivers ``dfr_top``, the four-carrier deframer and 
 SG13G2 at 85 MHz, as one hard block with four copies of the hardened partition ``dfr_carrier``. The
 RTL is frozen at commit 55d9dca. This is a draft: release 1.0 is not made, since
 ``signoff run --release`` needs nothing open and both levels still have open items. The layouts
-are the final build (partition whole run on 9be9f56, top runs in parts on b50acda and 734c717).
+are the final build (partition whole run on 9be9f56, top rebuilt on a80a033 and run in parts there;
+its LVS is of the layout before, in the run of 734c717).
 
 Views
 -----
@@ -67,16 +68,16 @@ Main figures:
      - Release 1.0
    * - setup slack at the slow corner, func and mbist
      - >= 0
-     - partition +0.889 ns, top +0.781 ns
+     - partition +0.889 ns, top +0.938 ns
    * - hold slack, every mode
      - >= 0
-     - partition +0.121 ns, top +0.023 ns
+     - partition +0.121 ns, top +0.063 ns
    * - power at BIST
      - reported
-     - 219.2 mW, of which 53.68 mW in each partition
+     - 219.4 mW, of which 53.68 mW in each partition
    * - worst rail's IR drop at 1.25 x BIST power
      - < 2%
-     - 0.573% (VDD, top and partition added)
+     - 0.574% (VDD, top and partition added)
    * - BIST run, start to done
      - <= 48,000 cycles
      - 45,084
@@ -100,8 +101,8 @@ Known limitations
   it may not fill because the top owns it, and the top's LVS cannot take the partition as clean
   while that stays open. Both are listed with ``tool:`` reasons, and a project check stands in for
   the second.
-- Scan wiring reads 4.01% of the whole block's signal wire, against under 4%, set mostly by the
-  pin plan (each chain climbs from the south scan pins to the hub and back).
+- LVS has not been run on the final top layout (a80a033), since it does not fit beside the DRC
+  decks in 47 GB; the layout before it passed every LVS item but the partition's inside.
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
 - Power is signed off at the BIST workload only, over the BIST's own window. The functional

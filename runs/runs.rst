@@ -330,6 +330,17 @@ partition's timing views.
      - metal1_pin_Offgrid on the kit SRAM's own pins (tool:), 75 notch-cut windows (tool:)
      - 492,209
      - signoff_top_parts.rst
+   * - final top, scan ports of chains 12 to 15 in the east channel, in parts
+     - dfr_top
+     - a80a033, top placed and routed again on the final partition
+     - every check but LVS, in runs with --only: DRC alone on -j 2, the rest on -j 8
+     - +0.938 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - DRC run recorded in signoff_top_east_scan.rst
+     - 491,802
+     - signoff_top_east_scan.rst, scan_wiring_block.rst (3.89%)
    * - power estimate, functional workload
      - both
      - c0865a8
@@ -348,4 +359,5 @@ fill 8 s, GDS merge 25 s, metal fill 16 minutes (3.5 minutes in the partition). 
 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
 signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst; the top's runs in
-parts on the final build in signoff_top_parts.rst.
+parts on the final build in signoff_top_parts.rst, and on the top rebuilt with east scan ports
+in signoff_top_east_scan.rst.

@@ -1,0 +1,88 @@
+Top sign-off in parts on the build with east scan ports
+=======================================================
+
+The scan ports of chains 12 to 15 moved to the east channel in a80a033 (``runs/scan_wiring_block.rst``,
+attempt 4). Only the top changed: it was placed and routed again from its floorplan on a copy of
+the final build, whose partition (DEF ``fdef2cb0``, GDS ``34bee36e``, netlist and views) is
+unchanged, as is the partition's whole run of 9be9f56. The new top has DEF ``fbe73797``, netlist
+``4007c184`` and merged GDS ``4989084c``. It took 20 minutes on 4 threads, 16 of them the top's
+metal fill. The RTL, the constraints and the synthesized netlist are unchanged.
+
+The top's checks ran in parts, as in ``runs/signoff_top_parts.rst``, because its whole run does
+not fit the machine's 47 GB: DRC alone on ``-j 2``, and every other check but LVS and the record
+beside it on ``-j 8``. A swap file of 24 GB was added to the machine (not to the repository) for
+the DRC run, as before.
+
+.. image:: images/top_routed.png
+   :width: 450
+   :alt: routed top with scan wires up both channels
+
+Every check but DRC, LVS and the record
+---------------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/dfr_top.toml --only lock,rebuilt,levels,goals,faults,function,logic,layout,timing \
+       -j 8 --out build/so_top_rest3                                          (55 minutes)
+   PASS  lock, rebuilt, size, design, structure, equiv, crossings, rtl, placement, antenna, bench,
+         coverage, parasitics, electrical, slack (96 of 96), corners, constrained, exceptions, clocks,
+         grid, sdc, power, macros, gatesim, routing, ir, mutants, goals, faults
+   OPEN  levels       0 of 1 items passed
+         fail dfr_carrier: build/signoff/dfr_carrier/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF PARTIAL dfr_top (not signed off): 29 passed; open: levels; not applicable: frozen;
+   not run: drc, lvs, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (b50acda, all scan ports west)
+     - This run (a80a033)
+   * - setup slack, slow, func and mbist
+     - +0.781 ns
+     - +0.938 ns, ``rst_n`` to ``u_core_reset.sync_n`` (recovery)
+   * - setup slack, slow, scan modes
+     - +0.743 ns
+     - +0.994 ns, ``u_car0`` to ``scan_out[0]``
+   * - hold slack, fast, every mode
+     - +0.023 ns
+     - +0.063 ns, ``u_tap.u_status_sync`` (``tck``)
+   * - power at BIST
+     - 219.2 mW
+     - 219.4 mW (the top's own cells 4.65 mW, each partition 53.68 mW)
+   * - IR drop at BIST power
+     - VDD 0.445%, VSS 0.244%
+     - VDD 0.446% (5.35 mV), VSS 0.244% (2.93 mV)
+   * - mutants, all and control
+     - 28 of 30 and 17 of 20
+     - 28 of 30 and 17 of 20, the same survivors
+   * - wire length, vias
+     - 2,868,089 um, 212,974
+     - 2,893,343 um, 214,388
+
+The supply table of the integration notes is generated from this run (``make doc-supply
+SUPPLY_RUN=build/so_top_rest3``): the whole block's worst rail is VDD at 0.574% at 1.25 times
+BIST power.
+
+The project's checks and netlist simulations
+--------------------------------------------
+
+``make project-checks netlist-sims`` passed on the new top. Flat timing across the levels: setup
++0.971 ns in func and mbist (a partition path, unchanged) and +0.765 ns in the scan modes (from
++0.582), hold +0.065 ns in every mode (from +0.067). Hold buffers 1.20% of the top's cell area
+(from 0.85%). The top's Liberty agrees with flat timing of its 540 port paths within -9.9 to
++4.4 ps. Scan shift passes through all sixteen chains at their file lengths, with the SRAM
+enables low; the reset check and the TAP and BIST run pass (45,084 cycles). The whole block's
+scan wire is 3.89%.
+
+DRC
+---
+
+See the section below, written when the run ended.
+
+LVS
+---
+
+LVS was not run on this layout. The sign-off process holds about 25 GB for it, which does not fit
+beside the DRC decks, and the DRC run took the session. The last LVS of the top, in the run of
+734c717 on the previous layout, passed every item but ``inside/dfr_carrier`` (a ``tool:`` row).

@@ -79,7 +79,7 @@ testbench's sustained ``workload`` run on both final netlists, with the activity
 dumped over 50 us in which all four carriers take a symbol nearly every cycle and the decoder
 ports deliver 0.94 words a cycle (0.61 over the whole run), and both levels read as one design at
 the typical corner with their extracted parasitics. The same method over 50 us of the BIST gives
-219.9 mW, against sign-off's 219.2 mW, so the two figures compare.
+220.1 mW, against sign-off's 219.4 mW, so the two figures compare.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,17 @@ the typical corner with their extracted parasitics. The same method over 50 us o
      - SRAMs
      - Source
    * - BIST, sixteen SRAMs cycling
-     - 219.2 mW
+     - 219.4 mW
      -
      -
      -
      -
-     - sign-off power (each partition 53.68 mW, the top's own cells 4.50 mW)
+     - sign-off power (each partition 53.68 mW, the top's own cells 4.65 mW)
    * - BIST, 250 to 300 us of the ``mbist`` run
-     - 219.9 mW
+     - 220.1 mW
      - 19.5 mW
      - 7.0 mW
-     - 17.6 mW
+     - 17.8 mW
      - 175.7 mW
      - estimate
    * - Functional, 325 to 375 us of the ``workload`` run

@@ -107,7 +107,7 @@ Known limitations
   final netlists with the Scan-chain definition, and no fault coverage is given.
 - Power is signed off at the BIST workload only, over the BIST's own window. The functional
   figure (76.3 mW) is an estimate of the project's own from 50 us of the testbench's workload run
-  on the final netlists; the same method gives 219.9 mW at BIST against sign-off's 219.2 mW.
+  on the final netlists; the same method gives 220.1 mW at BIST against sign-off's 219.4 mW.
 - The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
 - The top's DRC flags 4,096 Metal1 pins that the kit's SRAM draws 1 nm off the 5 nm grid
   (``metal1_pin_Offgrid``), which sign-off reads inside the partition's GDS at the top only.

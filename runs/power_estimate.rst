@@ -62,3 +62,25 @@ behind clock gates hold still, and the sixteen SRAMs take 175.7 mW.
 
 The two gate-level runs took 30 and 27 minutes, beside the top's DRC run; each power
 analysis takes about 2 minutes, most of it reading the 1.4 GB VCD file.
+
+On the top with east scan ports
+-------------------------------
+
+``make power-estimate test-power-estimate`` on 73d0bde, after the top was placed and routed again
+with the scan ports of chains 12 to 15 in the east channel (top netlist ``4007c184``, partition
+netlist ``c04b9b81`` unchanged; ``runs/signoff_top_east_scan.rst``). Both runs passed, every pin
+took its activity from the file, and the file read under the wrong scope was rejected again.
+
+.. code-block:: text
+
+   workload, 325 to 375 us               mbist, 250 to 300 us
+   Group          Total (W)               Group          Total (W)
+   Sequential     4.22650e-02             Sequential     1.95494e-02
+   Combinational  9.24989e-03             Combinational  7.01817e-03
+   Clock          2.03882e-02             Clock          1.77801e-02
+   Macro          4.43753e-03             Macro          1.75722e-01
+   Total          7.63406e-02             Total          2.20070e-01
+
+The functional workload still reads 76.3 mW. At BIST the estimate reads 220.1 mW, within 0.4%
+of sign-off's 219.4 mW for this layout. The two gate-level runs took 26 and 35 minutes side by
+side, beside the top's DRC run and a CI run.

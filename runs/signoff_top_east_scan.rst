@@ -86,3 +86,17 @@ LVS
 LVS was not run on this layout. The sign-off process holds about 25 GB for it, which does not fit
 beside the DRC decks, and the DRC run took the session. The last LVS of the top, in the run of
 734c717 on the previous layout, passed every item but ``inside/dfr_carrier`` (a ``tool:`` row).
+
+The partition's TM2.c, tried again
+----------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/dfr_carrier.toml --only drc -j 4 --out build/so_carrier_drc   (18 minutes, on b1121cb)
+   OPEN  drc          3 of 4 items passed, 1102 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (844.56, 839.16)
+              in dfr_carrier [open: tool: ...]
+         note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+
+The partition's GDS is unchanged, and signoff is still 1.6d: the row stays, with this run named
+in its reason.

@@ -5,8 +5,8 @@ Release 1.0 of the deframer delivers ``dfr_top``, the four-carrier deframer and 
 SG13G2 at 85 MHz, as one hard block with four copies of the hardened partition ``dfr_carrier``. The
 RTL is frozen at commit 55d9dca. This is a draft: release 1.0 is not made, since
 ``signoff run --release`` needs nothing open and both levels still have open items. The layouts
-are the final build (partition whole run on 9be9f56, top rebuilt on a80a033 and run in parts there;
-its LVS is of the layout before, in the run of 734c717).
+are the final build (partition whole run on 9be9f56, top rebuilt on a80a033 and run in parts from
+there).
 
 Views
 -----
@@ -101,8 +101,6 @@ Known limitations
   it may not fill because the top owns it, and the top's LVS cannot take the partition as clean
   while that stays open. Both are listed with ``tool:`` reasons, and a project check stands in for
   the second.
-- LVS has not been run on the final top layout (a80a033), since it does not fit beside the DRC
-  decks in 47 GB; the layout before it passed every LVS item but the partition's inside.
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
 - Power is signed off at the BIST workload only, over the BIST's own window. The functional

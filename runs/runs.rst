@@ -333,7 +333,7 @@ partition's timing views.
    * - final top, scan ports of chains 12 to 15 in the east channel, in parts
      - dfr_top
      - a80a033, top placed and routed again on the final partition
-     - every check but LVS, in runs with --only: DRC alone on -j 2, the rest on -j 8
+     - every check, in runs with --only: DRC alone on -j 2, LVS on -j 4 beside its back-end deck, the rest on -j 8
      - +0.938 (sign-off)
      - 0
      - +0.063 (sign-off)

@@ -83,9 +83,19 @@ See the section below, written when the run ended.
 LVS
 ---
 
-LVS was not run on this layout. The sign-off process holds about 25 GB for it, which does not fit
-beside the DRC decks, and the DRC run took the session. The last LVS of the top, in the run of
-734c717 on the previous layout, passed every item but ``inside/dfr_carrier`` (a ``tool:`` row).
+LVS ran alone once the DRC run had passed its front-end deck, beside the back-end deck (about 24
+GB); memory use stayed under 37 GB and no page of swap was used.
+
+.. code-block:: text
+
+   signoff run signoff/dfr_top.toml --only lvs -j 4 --out build/so_top_lvs   (28 minutes, on 1d1da71)
+   OPEN  lvs          10 of 11 items passed, 1708 s
+         error inside/dfr_carrier: nothing shows that this macro is clean: give its SPICE as netlist,
+              or give its gds and sign that off first [open: tool: ...]
+
+Every item passed but the partition's inside, the ``tool:`` row for which ``make
+check-partition-run`` stands in; it passes on this build (the partition's GDS ``34bee36e`` is
+the one that its own run judged).
 
 The partition's TM2.c, tried again
 ----------------------------------

@@ -338,7 +338,7 @@ partition's timing views.
      - 0
      - +0.063 (sign-off)
      - 0
-     - DRC run recorded in signoff_top_east_scan.rst
+     - metal1_pin_Offgrid on the kit SRAM's own pins (tool:), 76 notch-cut windows (tool:); LVS open only on the partition's inside (tool:)
      - 491,802
      - signoff_top_east_scan.rst, scan_wiring_block.rst (3.89%)
    * - power estimate, functional workload

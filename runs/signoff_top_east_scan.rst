@@ -78,7 +78,28 @@ scan wire is 3.89%.
 DRC
 ---
 
-See the section below, written when the run ended.
+.. code-block:: text
+
+   signoff run signoff/dfr_top.toml --only drc -j 2 --out build/so_top_drc   (4 h 31 min, on a80a033)
+   OPEN  drc          3 of 10 items passed, 16252 s
+         fail rule/AFil.g2: 20 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2
+              chip area [%]: 25.00.' at (4400.00, 2800.00) in dfr_top ... [open: tool: ...]
+         fail rule/M1Fil.h: 11, M2Fil.h: 11, M3Fil.h: 12, M4Fil.h: 11, M5Fil.h: 11 [open: tool: ...]
+         fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...' at (1670.20, 3659.40)
+              in dfr_top ... [open: tool: ...]
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   SIGNOFF PARTIAL dfr_top (not signed off): 0 passed; open: drc
+
+   decks    wells 0 markers, front end 0, back end 16,384, density 76
+
+The well and front-end decks found nothing, and every back-end rule but ``metal1_pin_Offgrid``
+passed; its 16,384 markers are the same kit SRAM pins as before, and ``make check-offgrid-pins``
+passes on this GDS. The density deck flags the same metal windows as on the layout before and
+one Activ window more, (2000, 2400) to (2800, 3200), which the notch also cuts; ``make
+check-density-markers DENSITY_MARKERS=build/so_top_drc/drc/density.lyrdb`` passes on all 76
+(lowest Activ 27.5%, Metal3 26.9%). Every failure is a ``tool:`` row of ``signoff/pending``, so
+the verdict is OPEN, not FAIL; the Activ row was brought to 20 windows while the run went on
+(9893a8f).
 
 LVS
 ---

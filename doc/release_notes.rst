@@ -90,6 +90,9 @@ Main figures:
    * - scan chains
      - 16, within 5% of each other
      - 1,513 to 1,514 flops
+   * - scan wire, whole block
+     - < 4% of signal wire
+     - 3.89%
    * - flops behind a clock gate, whole block
      - reported
      - 65.3%

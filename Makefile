@@ -745,11 +745,44 @@ test-check-density-markers:
 	@grep "^FAIL" $(LOWER_RATIO_CASE:.lyrdb=.txt)
 	@echo "check_density_markers rejects the low window"
 
+# Antennas in the merged GDS, by the kit's antenna deck made strict: a gate's net counts as
+# protected only where a diode joins it, so a driver that only a higher metal reaches does not
+# count (sign-off's antenna check reads the partition's abstract and does not see these nets). The
+# strict deck is a run-time copy under build/, changed by three substitutions; any marker fails.
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_DIR := $(BUILD)/antenna_strict
+STRICT_ANTENNA_DECK := $(STRICT_ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_THREADS := 4
+ANTENNA_FAULT_CASE := $(BUILD)/tests/check_antenna_strict/antenna_fault.gds
+# Deck $(1) on GDS $(2) with top cell $(3), markers to $(4); fails on any marker, an error or a run
+# that stops before the deck's last rule (Ant.i)
+antenna_strict = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) \
+  -rd threads=$(ANTENNA_THREADS) > $(4:.lyrdb=.log) 2>&1 && $(PYTHON_EXE) scripts/count_markers.py $(4) Ant.i
+$(STRICT_ANTENNA_DECK): $(ANTENNA_DECK_DIR)/antenna.drc
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $< > $@
+	@test $$(diff $< $@ | grep -c "^>") -eq 4 || { echo "FAIL check-antenna-strict: the kit's deck did not take the four changes"; exit 1; }
+
+.PHONY: check-antenna-strict test-check-antenna-strict
+check-antenna-strict: $(STRICT_ANTENNA_DECK)
+	@test -e $(TOP_FINAL)/dfr_top.gds || { echo "FAIL check-antenna-strict: $(TOP_FINAL)/dfr_top.gds does not exist"; exit 1; }
+	@$(call antenna_strict,$(STRICT_ANTENNA_DECK),$(TOP_FINAL)/dfr_top.gds,dfr_top,$(STRICT_ANTENNA_DIR)/dfr_top.lyrdb)
+
+test-check-antenna-strict: $(STRICT_ANTENNA_DECK)
+	@mkdir -p $(dir $(ANTENNA_FAULT_CASE))
+	@klayout -b -r scripts/antenna_fault.py -rd output=$(ANTENNA_FAULT_CASE) > $(ANTENNA_FAULT_CASE:.gds=_gds.log) 2>&1
+	@if $(call antenna_strict,$(STRICT_ANTENNA_DECK),$(ANTENNA_FAULT_CASE),antenna_fault,$(ANTENNA_FAULT_CASE:.gds=.lyrdb)) \
+	  > $(ANTENNA_FAULT_CASE:.gds=.txt) 2>&1; then echo "check-antenna-strict passed the planted fault"; exit 1; fi
+	@grep -q "^FAIL markers: .*Ant\.b" $(ANTENNA_FAULT_CASE:.gds=.txt) || { echo "check-antenna-strict failed for another reason"; cat $(ANTENNA_FAULT_CASE:.gds=.txt); exit 1; }
+	@grep "^FAIL" $(ANTENNA_FAULT_CASE:.gds=.txt)
+	@echo "check-antenna-strict rejects the planted fault"
+
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
   flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run check-density-markers \
-  check-offgrid-pins
+  check-offgrid-pins check-antenna-strict
 
 .PHONY: project-checks
 project-checks:
@@ -817,7 +850,7 @@ test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
 	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
-	  test-check-density-markers test-check-offgrid-pins; do \
+	  test-check-density-markers test-check-offgrid-pins test-check-antenna-strict; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \

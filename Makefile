@@ -150,6 +150,15 @@ $(CARRIER_FINAL)/dfr_carrier.def: $(CARRIER_ROUTED) flow/export_final.tcl
 
 $(CARRIER_FINAL)/dfr_carrier.v: $(CARRIER_FINAL)/dfr_carrier.def
 
+# SPICE netlist of the finished partition, from the kit's cell netlists, with the SRAM defined by
+# its pins: the top's LVS compares the partitions' layout inside with it
+SRAM_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/$(SRAM).cdl
+CDL_MASTERS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(SRAM_CDL)
+$(CARRIER_FINAL)/dfr_carrier.cdl: $(CARRIER_ROUTED) flow/write_cdl.tcl
+	@mkdir -p $(@D)
+	@$(call run_on_layout,dfr_carrier,$<,flow/write_cdl.tcl,CDL_FILE=$@ CDL_MASTERS="$(CDL_MASTERS)" CDL_BLACK_BOXES=$(SRAM)) \
+	  > $(BUILD)/dfr_carrier/logs/write_cdl.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/write_cdl.log; exit 1; }
+
 $(CARRIER_FINAL)/dfr_carrier_unfilled.gds: $(CARRIER_FINAL)/dfr_carrier.def flow/gds_merge.py
 	@$(call run_gds_merge,flow/gds_merge.py,$<,dfr_carrier,$@,$(CELL_GDS) $(SRAM_GDS)) \
 	  > $(BUILD)/dfr_carrier/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/dfr_carrier/logs/gds_merge.log; exit 1; }
@@ -164,7 +173,7 @@ $(BUILD)/dfr_carrier/routed.png: $(CARRIER_FINAL)/dfr_carrier.def flow/routed_pi
 
 .PHONY: carrier-final
 carrier-final: $(CARRIER_FINAL)/dfr_carrier.def $(CARRIER_FINAL)/dfr_carrier.v $(CARRIER_FINAL)/dfr_carrier.gds \
-  $(BUILD)/dfr_carrier/routed.png
+  $(CARRIER_FINAL)/dfr_carrier.cdl $(BUILD)/dfr_carrier/routed.png
 
 # Top level, with the four partitions as hardened macros
 $(eval $(call layout_rules,dfr_top,floorplan,$(BUILD)/dfr_top/synth/dfr_top.v))

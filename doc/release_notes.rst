@@ -96,6 +96,9 @@ Main figures:
    * - flops behind a clock gate, whole block
      - reported
      - 65.3%
+   * - antenna markers in the merged GDS, the kit's deck made strict
+     - none
+     - 0 (project check)
 
 Known limitations
 -----------------
@@ -103,7 +106,9 @@ Known limitations
 - Neither level is signed off. The partition is open on TopMetal2 density (TM2.c), a layer that
   it may not fill because the top owns it, and the top's LVS cannot take the partition as clean
   while that stays open. Both are listed with ``tool:`` reasons, and a project check stands in for
-  the second.
+  the second. Sign-off's other way to judge the partition's inside, its SPICE netlist, flattens
+  each partition with its SRAMs into a 5 GB layout for extraction, which did not end in an hour,
+  so it is not used.
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
 - Power is signed off at the BIST workload only, over the BIST's own window. The functional

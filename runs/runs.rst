@@ -352,6 +352,17 @@ partition's timing views.
      - n/a
      - n/a
      - power_estimate.rst (76.3 mW workload, 219.9 mW BIST)
+   * - final top, strict antenna check and the partition's inside in LVS
+     - dfr_top
+     - 681c393, 95f1503 (final build of a80a033)
+     - strict antenna deck on the merged GDS; LVS on -j 4 three times, with the partition's SPICE netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - antenna: 0 markers in 31 rules; LVS: inside/dfr_carrier open (tool:), the last run stopped after 93 minutes in the flat extraction
+     - n/a
+     - top_antenna_lvs_inside.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,

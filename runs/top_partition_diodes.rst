@@ -57,3 +57,6 @@ three substitutions of the closing notes, and ran on the merged GDS (both levels
 The run without the partition diodes was not repeated, so how many of the 1,036 diodes the
 strict deck needs was not measured, and the deck was not shown to find a planted fault on this
 layout.
+
+Later: the strict deck is now the scripted ``make check-antenna-strict``, shown failing on a planted
+gate of its own drawing, and it passed on the final top (``runs/top_antenna_lvs_inside.rst``).

@@ -352,16 +352,16 @@ partition's timing views.
      - n/a
      - n/a
      - power_estimate.rst (76.3 mW workload, 219.9 mW BIST)
-   * - final top, strict antenna check and the partition's inside in LVS
-     - dfr_top
-     - 681c393, 95f1503 (final build of a80a033)
-     - strict antenna deck on the merged GDS; LVS on -j 4 three times, with the partition's SPICE netlist
+   * - final top: strict antenna check, the partition's inside in LVS, the record
+     - both
+     - 681c393, 95f1503, 3648a99 (final build of a80a033)
+     - strict antenna deck on the merged GDS; top LVS on -j 4 three times with the partition's SPICE netlist; top's checks but DRC and LVS with --record on -j 8; partition DRC alone
+     - +0.938 (sign-off)
+     - 0
+     - +0.063 (sign-off)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - antenna: 0 markers in 31 rules; LVS: inside/dfr_carrier open (tool:), the last run stopped after 93 minutes in the flat extraction
-     - n/a
+     - antenna: 0 markers in 31 rules; LVS: inside/dfr_carrier open (tool:), the last run stopped after 93 minutes in the flat extraction; partition TM2.c open (tool:)
+     - 491,802
      - top_antenna_lvs_inside.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement

@@ -20,16 +20,18 @@ dfr_carrier,wire_length_um,1.44752e+06
 dfr_top,bench_drain_cycles,6480
 dfr_top,bench_grant_latency,8
 dfr_top,bench_mbist_cycles,45097
-dfr_top,cell_area_um2,491024
-dfr_top,core_area_um2,1.78021e+07
+dfr_top,bench_mbist_done_ns,537338
+dfr_top,bench_mbist_start_ns,6818
+dfr_top,cell_area_um2,491802
+dfr_top,core_area_um2,1.77793e+07
 dfr_top,die_area_um2,2.64988e+07
 dfr_top,excepted_endpoints,958
 dfr_top,exceptions,11
-dfr_top,hold_slack_ns,0.072032
+dfr_top,hold_slack_ns,0.062985
 dfr_top,max_delays_ns,81.764
 dfr_top,period_ns,11.764
-dfr_top,power_mw,213.795
-dfr_top,setup_slack_ns,-1.00137
-dfr_top,synth_cells,12888
+dfr_top,power_mw,219.369
+dfr_top,setup_slack_ns,0.937645
+dfr_top,synth_cells,12897
 dfr_top,timed_endpoints,74603
-dfr_top,wire_length_um,2.89791e+06
+dfr_top,wire_length_um,2.89334e+06

@@ -1,7 +1,7 @@
-Final top: strict antenna check and the partition's inside in LVS
-================================================================
+Final top: strict antenna check, the partition's inside in LVS, and the record
+==============================================================================
 
-Two checks on the final top (DEF ``fbe73797``, merged GDS ``4989084c``, built on a80a033) and the
+Checks on the final top (DEF ``fbe73797``, merged GDS ``4989084c``, built on a80a033) and the
 final partition (GDS ``34bee36e``), without a new layout.
 
 Strict antenna check of the merged GDS
@@ -82,3 +82,39 @@ The partition's netlist is therefore not given in ``signoff/dfr_top.toml``, and 
 ``dfr_top:lvs:inside/dfr_carrier`` stays in ``signoff/pending`` with these runs added to its
 reason. Every other LVS item passed in the first two runs, as in the LVS run of 1d1da71; the third left no report. The
 kit's files were not changed, and the SRAM's netlist was not edited: its resistors are the kit's.
+
+The partition's TM2.c, tried again
+----------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/dfr_carrier.toml --only drc -j 4 --out build/so_carrier_drc2   (17 minutes, on 3648a99)
+   OPEN  drc          3 of 4 items passed, 1022 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (844.56, 839.16)
+              in dfr_carrier [open: tool: ...]
+         note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+
+Sign-off is still version 1.6d, and the verdict is the same as on b1121cb.
+
+The top's figures recorded
+--------------------------
+
+``runs/signoff.csv`` still held the top's figures of the second whole runs (setup -1.001 ns, on
+``tap_tdo``). A run of every check but DRC and LVS with ``--record`` renewed them from the final
+build; with ``--only``, sign-off renews the figures of the checks that ran. Its results equal those
+of the run in parts on a80a033 (``runs/signoff_top_east_scan.rst``): 29 passed, open only
+``levels``, the same slack, power and mutants. The partition's DRC ran beside it.
+
+.. code-block:: text
+
+   signoff run signoff/dfr_top.toml --only lock,rebuilt,levels,goals,faults,function,logic,layout,timing \
+       -j 8 --record --out build/so_top_record                                (40 minutes, on 3648a99)
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail dfr_carrier: build/signoff/dfr_carrier/report.json says OPEN [open: listed at the block's level]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=4.918e+05 wire_length_um=2.8933e+06 power_mw=219.37 period_ns=11.764
+            setup_slack_ns=0.93764 hold_slack_ns=0.062985 timed_endpoints=74603 ...
+   SIGNOFF PARTIAL dfr_top (not signed off): 29 passed; open: levels; not applicable: frozen, record; not run: drc, lvs
+
+The record is therefore from runs in parts, not from a whole run of the top, which this machine
+can't hold; the partition's rows are from its whole run of 9be9f56.

@@ -6,9 +6,12 @@ synth = "build/dfr_carrier/synth/dfr_carrier.v"
 def = "build/dfr_carrier/final/dfr_carrier.def"
 gds = "build/dfr_carrier/final/dfr_carrier.gds"
 
-# Fill is part of the GDS, so the kit's density rules run.
+# The kit's density rules are chip rules and hold only where every layer is drawn. The partition
+# owns Metal1 to Metal5 and TopMetal1, the top owns TopMetal2 over it, so density is judged once,
+# by the top's DRC on the merged GDS, which holds the partitions' fill, the top's fill and the
+# top's TopMetal2. The partition's GDS and fill are the same either way.
 [decks]
-density = true
+density = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

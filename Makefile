@@ -720,7 +720,7 @@ test-check-partition-run:
 
 # The top's windowed density markers, where the kit's deck flags windows that the notch cuts
 # (signoff/pending): each marker must be such a window and meet its limit by the deck's own figures.
-DENSITY_MARKERS := $(BUILD)/signoff/dfr_top/drc/density.lyrdb
+DENSITY_MARKERS = $(TOP_DRC_OUT)/drc/density.lyrdb
 LOWER_RATIO_CASE := $(BUILD)/dfr_top/tests/lower_ratio.lyrdb
 .PHONY: check-density-markers test-check-density-markers
 # Metal1 pins off the 5 nm grid: only the kit's SRAM may draw them (the stand-in for the top's
@@ -859,7 +859,7 @@ test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
 	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
-	  test-check-density-markers test-check-offgrid-pins test-check-antenna-strict; do \
+	  test-check-density-markers test-check-offgrid-pins test-check-antenna-strict test-signoff-summary; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \
@@ -1094,36 +1094,71 @@ test-check-sram-model:
 	@grep "^FAIL sram model" $(SRAM_MODEL_CHECK)/spoiled.txt
 	@echo "the lockstep rejects the spoiled model"
 
-# Whole sign-off of both levels from what is built, building what is missing
-# The partition runs first, because the top's level check reads its report. Then come the
-# project's own checks and the netlist simulations. Every step runs even after another has
-# failed, and the target fails if any did or if a verdict is not SIGNOFF PASS.
+# Sign-off as it can run on this machine
+# The partition runs whole first, because the top's levels and lvs checks read its report. The
+# top's whole run needs more memory than the machine has, so it runs in two parts, each with its
+# own folder: every check but drc on SIGNOFF_THREADS, then drc alone on SIGNOFF_DRC_THREADS. With
+# TOP_DRC_REUSE=1 the drc part is taken from the run in TOP_DRC_OUT, which must have read the same
+# merged GDS. Then come the stand-ins for the top's pending rows, the project's checks and the
+# netlist simulations. Every step runs even after another has failed.
 SIGNOFF_THREADS := 8
+SIGNOFF_DRC_THREADS := 2
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BUILD := carrier-final carrier-views carrier-spef top-final handoff doc-pins doc-scan doc-clock-gating
-SIGNOFF_SCRIPTS := project-checks netlist-sims
+SIGNOFF_SCRIPTS := check-density-markers check-offgrid-pins project-checks netlist-sims
+TOP_REST_CHECKS := lock,function,logic,layout,lvs,timing,rebuilt,levels,goals,faults,record
+TOP_REST_OUT := $(SIGNOFF_OUT)/dfr_top_rest
+TOP_DRC_OUT := $(SIGNOFF_OUT)/dfr_top_drc
+TOP_DRC_REUSE :=
+
+# Run $(1) of configuration $(2) with options $(3) into folder $(4), and its summary against verdict $(5)
+signoff_part = start=$$SECONDS; \
+  signoff run signoff/$(2).toml $(3) --out $(4) > $(4).log 2>&1; \
+  echo "signoff: $(1) took $$((SECONDS - start)) s (log $(4).log)"; \
+  python3 scripts/signoff_summary.py $(4)/report.json $(1) $(5) || failed="$$failed $(1)"
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	for target in $(SIGNOFF_BUILD); do \
+	@for target in $(SIGNOFF_BUILD); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target could not be built"; exit 1; }; \
-	done; \
-	mkdir -p $(SIGNOFF_OUT); \
-	for level in dfr_carrier dfr_top; do \
-	  start=$$SECONDS; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  verdict=$$(grep -Eo "SIGNOFF (PASS|OPEN|FAIL)" $(SIGNOFF_OUT)/$$level.log | tail -1); \
-	  echo "signoff: $$level: $${verdict:-no verdict} ($$((SECONDS - start)) s, log $(SIGNOFF_OUT)/$$level.log)"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed $$level"; \
-	done; \
+	done
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	$(call signoff_part,dfr_carrier,dfr_carrier,-j $(SIGNOFF_THREADS),$(SIGNOFF_OUT)/dfr_carrier,PASS); \
+	$(call signoff_part,dfr_top_rest,dfr_top,--only $(TOP_REST_CHECKS) -j $(SIGNOFF_THREADS),$(TOP_REST_OUT),PARTIAL); \
+	if [ -n "$(TOP_DRC_REUSE)" ]; then \
+	  echo "signoff: dfr_top_drc taken from $(TOP_DRC_OUT)"; \
+	  python3 scripts/signoff_summary.py $(TOP_DRC_OUT)/report.json dfr_top_drc PARTIAL $(TOP_FINAL)/dfr_top.gds \
+	    || failed="$$failed dfr_top_drc"; \
+	else \
+	  $(call signoff_part,dfr_top_drc,dfr_top,--only drc -j $(SIGNOFF_DRC_THREADS),$(TOP_DRC_OUT),PARTIAL); \
+	fi; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  echo "signoff: $$target took $$((SECONDS - start)) s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels SIGNOFF PASS and every project script passed"
+	open=$$(grep -c "^dfr_top:" signoff/pending); \
+	echo "signoff: the top is not signed off while signoff/pending holds its $$open rows"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: dfr_carrier SIGNOFF PASS, dfr_top open only on tool: rows, every project check passed"
+
+# A failed item with no pending row, and a whole run that is only OPEN
+SUMMARY_CASE := $(BUILD)/tests/signoff_summary
+.PHONY: test-signoff-summary
+test-signoff-summary:
+	@mkdir -p $(SUMMARY_CASE)
+	@python3 tests/cases/signoff_summary/make_reports.py $(SUMMARY_CASE)
+	@python3 scripts/signoff_summary.py $(SUMMARY_CASE)/listed.json listed PARTIAL > $(SUMMARY_CASE)/listed.txt 2>&1 \
+	  || { echo "signoff_summary failed a run whose failure is listed"; cat $(SUMMARY_CASE)/listed.txt; exit 1; }
+	@if python3 scripts/signoff_summary.py $(SUMMARY_CASE)/unlisted.json unlisted PARTIAL > $(SUMMARY_CASE)/unlisted.txt 2>&1; then \
+	  echo "signoff_summary passed a failure with no pending row"; exit 1; fi
+	@grep -q "^FAIL unlisted: drc:rule/M1.b fail" $(SUMMARY_CASE)/unlisted.txt || { echo "signoff_summary failed for another reason"; cat $(SUMMARY_CASE)/unlisted.txt; exit 1; }
+	@if python3 scripts/signoff_summary.py $(SUMMARY_CASE)/listed.json whole PASS > $(SUMMARY_CASE)/whole.txt 2>&1; then \
+	  echo "signoff_summary passed a run that is not SIGNOFF PASS"; exit 1; fi
+	@grep -q "^FAIL whole: the verdict is PARTIAL, not PASS" $(SUMMARY_CASE)/whole.txt || { echo "signoff_summary failed for another reason"; cat $(SUMMARY_CASE)/whole.txt; exit 1; }
+	@grep -h "^FAIL" $(SUMMARY_CASE)/unlisted.txt $(SUMMARY_CASE)/whole.txt
+	@echo "signoff_summary rejects an unlisted failure and a verdict short of PASS"
 
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows

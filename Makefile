@@ -787,6 +787,59 @@ test-check-antenna-strict: $(STRICT_ANTENNA_DECK)
 	@grep "^FAIL" $(ANTENNA_FAULT_CASE:.gds=.txt)
 	@echo "check-antenna-strict rejects the planted fault"
 
+# Metal fill and timing
+# Each level's final DEF is extracted without and with the metal fill of its own top cell, read
+# from its final GDS as the wires of one extra ground net, and the level alone is timed in every
+# mode, setup at the slow corner and hold at the fast one. A grounded tile couples more than a
+# floating one, so the change is an upper bound. The target reads the final build as it is and
+# never starts the flow.
+FILL_TIMING_TABLE := $(BUILD)/fill_timing.txt
+fill_timing_libs_dfr_carrier = $(LIB_$(1)) $(SRAM_LIB_$(1))
+fill_timing_libs_dfr_top = $(LIB_$(1)) $(CARRIER_VIEWS)/dfr_carrier_$(1).lib
+
+# Fill timing of level $(1) into folder $(2)
+define fill_timing_level
+	@for input in $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $($(1)_MACRO_LEFS) \
+	  $(foreach corner,$(TIMING_CORNERS),$(call fill_timing_libs_$(1),$(corner))); do \
+	  test -e $$input || { echo "FAIL fill timing of $(1): $$input does not exist"; exit 1; }; \
+	done
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@echo "fill timing of $(1)"
+	@klayout -b -r scripts/fill_tiles.py -rd gds_file=$(BUILD)/$(1)/final/$(1).gds -rd top_cell=$(1) \
+	  -rd output=$(2)/fill_tiles.tcl > $(2)/fill_tiles.txt 2>&1 \
+	  || { tail -5 $(2)/fill_tiles.txt; echo "FAIL fill timing of $(1): no fill tiles were read from its GDS"; exit 1; }
+	@$(call run_on_layout,$(1),$(BUILD)/$(1)/final/$(1).def,scripts/fill_extraction.tcl,EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  FILL_TILES=$(2)/fill_tiles.tcl FILL_DIR=$(2) TIMING_CORNERS="$(TIMING_CORNERS)") > $(2)/extraction.txt 2>&1 \
+	  || { grep -E "^(fill_extraction|Error|\[ERROR)" $(2)/extraction.txt | tail -10; \
+	  echo "FAIL fill timing of $(1): the extraction failed"; exit 1; }
+	@grep -h "total net capacitance" $(2)/extraction.txt
+	@$(foreach corner,$(TIMING_CORNERS),$(call run_timing,scripts/fill_timing.tcl,DESIGN_TOP=$(1) TIMING_CORNER=$(corner) \
+	  TIMING_MODES="$(TIMING_MODES)" LIB_FILES="$(call fill_timing_libs_$(1),$(corner))" NETLISTS=$(BUILD)/$(1)/final/$(1).v \
+	  SPEF_FILES= SPEF_NO_FILL=$(2)/$(1)_$(corner).spef SPEF_FILL=$(2)/$(1)_$(corner)_fill.spef SDC_DIR=constraints/$(1)) \
+	  > $(2)/timing_$(corner).txt 2>&1 || { grep -E "^(FAIL|Error|\[ERROR)" $(2)/timing_$(corner).txt | tail -10; \
+	  echo "FAIL fill timing of $(1): the $(corner) timing session failed"; exit 1; };)
+endef
+
+.PHONY: fill-timing fill-timing-carrier fill-timing-top
+fill-timing-carrier:
+	$(call fill_timing_level,dfr_carrier,$(BUILD)/dfr_carrier/fill_timing)
+
+fill-timing-top:
+	$(call fill_timing_level,dfr_top,$(BUILD)/dfr_top/fill_timing)
+
+# Both levels run even after one has failed, and the table fails on any number that is missing.
+fill-timing:
+	@rm -f $(FILL_TIMING_TABLE)
+	@failed=""; \
+	for target in fill-timing-carrier fill-timing-top; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	tclsh scripts/fill_timing_table.tcl $(FILL_TIMING_TABLE) "$(TIMING_MODES)" $(BUILD)/dfr_carrier/fill_timing \
+	  $(BUILD)/dfr_top/fill_timing || failed="$$failed table"; \
+	if [ -n "$$failed" ]; then echo "FAIL fill timing:$$failed"; exit 1; fi; \
+	echo "fill timing: table in $(FILL_TIMING_TABLE)"
+
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \

@@ -754,6 +754,27 @@ test-check-density-markers:
 	@grep "^FAIL" $(LOWER_RATIO_CASE:.lyrdb=.txt)
 	@echo "check_density_markers rejects the low window"
 
+# Density windows of the kit's deck over the placed partitions, from the top's merged GDS
+DENSITY_RUN = $(TOP_DRC_OUT)
+DENSITY_WINDOWS := $(BUILD)/density_windows
+DENSITY_WINDOW_THREADS := 4
+SMALL_TOP_CASE := $(DENSITY_WINDOWS)/tests
+.PHONY: density-windows test-density-windows
+density-windows:
+	@$(PYTHON_EXE) scripts/density_windows.py $(TOP_FINAL)/dfr_top.gds $(DENSITY_RUN)/drc $(DENSITY_WINDOW_THREADS) \
+	  $(DENSITY_WINDOWS)/windows.tsv
+
+test-density-windows:
+	@mkdir -p $(SMALL_TOP_CASE)
+	@$(PYTHON_EXE) tests/cases/density_windows/small_top.py $(SMALL_TOP_CASE)
+	@$(PYTHON_EXE) scripts/density_windows.py $(SMALL_TOP_CASE)/small_top.gds $(SMALL_TOP_CASE)/drc 1 > $(SMALL_TOP_CASE)/small_top.txt 2>&1 \
+	  || { echo "density_windows rejected the small top"; cat $(SMALL_TOP_CASE)/small_top.txt; exit 1; }
+	@if $(PYTHON_EXE) scripts/density_windows.py $(SMALL_TOP_CASE)/missing_fill.gds $(SMALL_TOP_CASE)/drc 1 \
+	  > $(SMALL_TOP_CASE)/missing_fill.txt 2>&1; then echo "density_windows passed the missing fill"; exit 1; fi
+	@grep -q "^FAIL M3Fil.h at .* over u_car" $(SMALL_TOP_CASE)/missing_fill.txt || { echo "density_windows failed for another reason"; cat $(SMALL_TOP_CASE)/missing_fill.txt; exit 1; }
+	@grep "^FAIL M3Fil.h" $(SMALL_TOP_CASE)/missing_fill.txt
+	@echo "density_windows rejects the partition without its Metal3 fill"
+
 # Antennas in the merged GDS, by the kit's antenna deck made strict: a gate's net counts as
 # protected only where a diode joins it, so a driver that only a higher metal reaches does not
 # count (sign-off's antenna check reads the partition's abstract and does not see these nets). The
@@ -912,7 +933,7 @@ test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
 	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
-	  test-check-density-markers test-check-offgrid-pins test-check-antenna-strict test-signoff-summary; do \
+	  test-check-density-markers test-density-windows test-check-offgrid-pins test-check-antenna-strict test-signoff-summary; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "cases not rejected:$$failed"; exit 1; fi; \
@@ -1158,7 +1179,7 @@ SIGNOFF_THREADS := 8
 SIGNOFF_DRC_THREADS := 2
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BUILD := carrier-final carrier-views carrier-spef top-final handoff doc-pins doc-scan doc-clock-gating
-SIGNOFF_SCRIPTS := check-density-markers check-offgrid-pins project-checks netlist-sims
+SIGNOFF_SCRIPTS := check-density-markers density-windows check-offgrid-pins project-checks netlist-sims
 TOP_REST_CHECKS := lock,function,logic,layout,lvs,timing,rebuilt,levels,goals,faults,record
 TOP_REST_OUT := $(SIGNOFF_OUT)/dfr_top_rest
 TOP_DRC_OUT := $(SIGNOFF_OUT)/dfr_top_drc

@@ -24,7 +24,7 @@ foreach state $states path [list $::env(SPEF_NO_FILL) $::env(SPEF_FILL)] {
 # first one's. The port budgets of a mode take their reference clock pin once, when its SDC is
 # read, so both sets are timed against the same pin.
 set ::clock_tree_built 1
-set libraries [lmap lib $::env(LIB_FILES) { file normalize $lib }]
+set libraries $::env(LIB_FILES)
 set modes $::env(TIMING_MODES)
 foreach mode $modes {
   set_mode $mode

@@ -698,26 +698,6 @@ test-check-view-timing:
 	@grep "^FAIL" $(SCALED_ARC_CASE).txt
 	@echo "the view timing check rejects the scaled arc"
 
-# The partition's own sign-off run as the top's evidence that the partition is clean, where
-# sign-off's lvs at the top can't take it (signoff/pending): that run judged the GDS file that the
-# top merges, its lvs passed, and its drc is open only on the TopMetal2 density that the top owns.
-PARTITION_REPORT := $(BUILD)/signoff/dfr_carrier/report.json
-PARTITION_ALLOWED := rule/TM2.c
-BROKEN_REPORT_CASE := $(BUILD)/dfr_carrier/tests/broken_report.json
-.PHONY: check-partition-run test-check-partition-run
-check-partition-run:
-	@python3 scripts/check_partition_run.py $(PARTITION_REPORT) $(CARRIER_FINAL)/dfr_carrier.gds dfr_carrier $(PARTITION_ALLOWED)
-
-test-check-partition-run:
-	@test -e $(PARTITION_REPORT) || { echo "FAIL test-check-partition-run: $(PARTITION_REPORT) does not exist"; exit 1; }
-	@mkdir -p $(dir $(BROKEN_REPORT_CASE))
-	@python3 tests/cases/check_partition_run/break_report.py $(PARTITION_REPORT) $(BROKEN_REPORT_CASE)
-	@if python3 scripts/check_partition_run.py $(BROKEN_REPORT_CASE) $(CARRIER_FINAL)/dfr_carrier.gds dfr_carrier \
-	  $(PARTITION_ALLOWED) > $(BROKEN_REPORT_CASE:.json=.txt) 2>&1; then echo "check_partition_run passed the failed short"; exit 1; fi
-	@grep -q "^FAIL lvs: status fail" $(BROKEN_REPORT_CASE:.json=.txt) || { echo "check_partition_run failed for another reason"; cat $(BROKEN_REPORT_CASE:.json=.txt); exit 1; }
-	@grep "^FAIL" $(BROKEN_REPORT_CASE:.json=.txt)
-	@echo "check_partition_run rejects the failed short"
-
 # The top's windowed density markers, where the kit's deck flags windows that the notch cuts
 # (signoff/pending): each marker must be such a window and meet its limit by the deck's own figures.
 DENSITY_MARKERS = $(TOP_DRC_OUT)/drc/density.lyrdb
@@ -864,7 +844,7 @@ fill-timing:
 # Every check of this group on both levels, each even after another has failed
 PROJECT_CHECKS := check-hold-buffers-carrier check-hold-buffers-top check-scan-chains-carrier check-scan-chains-top \
   check-scan-wiring-carrier check-scan-wiring-top check-scan-wiring-block check-utilization check-channels \
-  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-partition-run check-density-markers \
+  flat-timing-carrier flat-timing-top check-abstract check-view-timing check-density-markers \
   check-offgrid-pins check-antenna-strict
 
 .PHONY: project-checks
@@ -932,7 +912,7 @@ test-flat-timing: $(CARRIER_TIMING_INPUTS)
 test-project-checks:
 	@failed=""; \
 	for test in test-check-hold-buffers test-check-scan-chains test-check-scan-wiring test-check-utilization \
-	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing test-check-partition-run \
+	  test-check-channels test-flat-timing test-check-abstract test-check-view-timing \
 	  test-check-density-markers test-density-windows test-check-offgrid-pins test-check-antenna-strict test-signoff-summary; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \

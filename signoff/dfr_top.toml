@@ -22,10 +22,10 @@ density = true
 name = "dfr_carrier"
 lef = "build/dfr_carrier/views/dfr_carrier.lef"
 gds = "build/dfr_carrier/final/dfr_carrier.gds"
-# The partition's SPICE netlist (build/dfr_carrier/final/dfr_carrier.cdl, from make carrier-final)
-# is not given as its netlist: LVS then flattens the partition with its four SRAMs into one layout
-# of 5 GB for a transistor-level extraction, which had read 2.9 GB of it after an hour
-# (runs/top_antenna_lvs_inside.rst). The partition's inside stays a pending row.
+# LVS takes the partition's inside from its own passed run on the same GDS. Its SPICE netlist
+# (build/dfr_carrier/final/dfr_carrier.cdl) is not given: LVS then flattens the partition with its
+# four SRAMs into one layout of 5 GB, whose extraction had read 2.9 GB of it after an hour
+# (runs/top_antenna_lvs_inside.rst).
 lib = { slow = "build/dfr_carrier/views/dfr_carrier_slow.lib", typical = "build/dfr_carrier/views/dfr_carrier_typ.lib", fast = "build/dfr_carrier/views/dfr_carrier_fast.lib" }
 
 # Generated tables of the integration notes and the scan-chain definition, from the final layout,

@@ -1390,6 +1390,40 @@
     core_reset(CORE_RESET_NS);
     wait_core_ready();
     reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a core reset in the next run");
+
+    // Every other partition finds stuck cells in its own bank k, in a complete run of its own
+    for (int c = 0; c < CARRIERS - 1; c++)
+      bist_fault_run(c, c);
+  endtask
+
+  // A complete run with the stuck cells of FAULT_CELLS at PARTITION_FAULT_ADDRESS of one bank,
+  // which BIST_STATUS must report with bit 12
+  localparam logic [BANK_ADDR_W-1:0] PARTITION_FAULT_ADDRESS = 11'd300;
+
+  task automatic bist_fault_run(input int carrier, input int bank);
+    logic [3:0] captured;
+    logic [31:0] status;
+    logic [23:0] expected;
+    int polls;
+    expected = {6'd12, PARTITION_FAULT_ADDRESS, 4'(4 * carrier + bank), 3'b001};
+    sram_fault_plant(carrier, bank, PARTITION_FAULT_ADDRESS, FAULT_CELLS, FAULT_CELLS);
+    u_tap.shift_ir(IR_MBIST_RUN, captured);
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 200);
+    if (!status[2])
+      fail($sformatf("BIST did not start for the stuck cells of carrier %0d bank %0d", carrier, bank));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 10000);
+    sram_fault_remove();
+    if (status !== 32'(expected))
+      fail($sformatf("BIST_STATUS %08h after a run with stuck cells in carrier %0d bank %0d, expected %08h", status,
+                     carrier, bank, 32'(expected)));
   endtask
 
   //------------------------------------------------------------------

@@ -388,9 +388,9 @@ doc-pins:
 	@mkdir -p $(DOCS_OUT)
 	@$(call pins_by_edge,$(TOP_FINAL)/dfr_top.def,$(DOCS_OUT))
 
-# The top's run whose IR analysis and report the supply table reads: its whole run by default, or
-# the folder of a run with --only and its own --out, such as SUPPLY_RUN=build/so_top_rest3.
-SUPPLY_RUN ?= $(SIGNOFF_OUT)/dfr_top
+# The top's run whose IR analysis and report the supply table reads: the part of make signoff with
+# every check but drc by default, or the folder of another run, such as SUPPLY_RUN=build/signoff/dfr_top.
+SUPPLY_RUN ?= $(TOP_REST_OUT)
 
 doc-supply:
 	@mkdir -p $(DOCS_OUT)

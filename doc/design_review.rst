@@ -148,6 +148,16 @@ Budgets
        times: 3.89% on the final build, after the scan ports of u_car3's chains moved to the east
        channel (4.01% before), closed (runs/scan_wiring_block.rst). It counts the routed branch that only the scan input uses on
        every link.
+   * - B4
+     - The partition judged alone against the kit's density rules, which are chip rules, fails on a
+       layer that it does not own: TopMetal2 is 0% in the partition (25% minimum), since the top's
+       straps take that layer over every partition.
+     - medium
+     - Density is judged once, on the merged GDS, where the partitions' fill, the top's fill and
+       the top's TopMetal2 are all drawn. The partition's sign-off runs without the density deck,
+       and its GDS and fill are unchanged.
+     - The top's DRC with density on the merged GDS, and the window figures over the four
+       partitions (``make density-windows``).
 
 Second reading
 --------------

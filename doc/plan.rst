@@ -176,6 +176,11 @@ other scan ports in the west one. TopMetal2 straps (east-west, 12 um at 40 um a 
 run in the hub and the channels, and the TopMetal2 straps cross every partition's TopMetal1 pins
 along their length. Six TopMetal2 taps a rail feed the grid from the south and west edges.
 
+Each level fills the layers that it owns. The partition fills Activ, Metal1 to Metal5 and
+TopMetal1, and the top fills its own area on every layer and TopMetal2 over the whole L, around its
+straps. The kit's density rules are chip rules and hold only where every layer is drawn, so they
+are judged once, by the top's DRC on the merged GDS, and the partition's sign-off runs without them.
+
 Test
 ----
 

@@ -3,61 +3,78 @@ Release notes: release 1.0
 
 Release 1.0 of the deframer delivers ``dfr_top``, the four-carrier deframer and frame buffer in IHP
 SG13G2 at 85 MHz, as one hard block with four copies of the hardened partition ``dfr_carrier``. The
-RTL is frozen at commit 55d9dca. This is a draft: release 1.0 is not made, since
-``signoff run --release`` needs nothing open and both levels still have open items. The layouts
-are the final build (partition whole run on 9be9f56, top rebuilt on a80a033 and run in parts from
-there).
+release is commit c600337. The RTL is frozen at commit 55d9dca. Both levels were built from an
+empty build folder on 41526c2, whose flow inputs equal those of the release, and signed off on that
+build (``runs/release_1_0.rst``).
 
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout.
+``make handoff`` collects the views into ``build/handoff`` with a MANIFEST of each file's generating
+script and sha256. Built from an empty build folder, it gave the same MANIFEST, file for file, as
+the build of a80a033. ``make check-abstract`` (the abstract against the DEF and GDS) and ``make
+check-view-timing`` (the top's Liberty against flat timing of the same port paths, within 20 ps)
+pass on it in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+     - sha256 (first 8)
    * - layout
-     - ``dfr_top.gds``, with the partitions and SRAMs merged in
+     - ``dfr_top.gds``, with the partitions and SRAMs merged in and both levels' fill
+     - ``4989084c``
    * - abstracts
-     - ``dfr_top.lef`` and ``dfr_carrier.lef``
+     - ``dfr_top.lef``, ``dfr_carrier.lef``
+     - ``ec8e1d06``, ``354eeedc``
    * - timing
-     - ``dfr_top_{slow,typ,fast}.lib`` and ``dfr_carrier_{slow,typ,fast}.lib``
+     - ``dfr_top_{slow,typ,fast}.lib``
+     - ``04428fc8``, ``a7ee5bcf``, ``4a8b0b30``
+   * -
+     - ``dfr_carrier_{slow,typ,fast}.lib``
+     - ``efff07c7``, ``bdc69c46``, ``cde0f811``
    * - netlists
-     - ``dfr_top.v`` and ``dfr_carrier.v``, final, with scan chains and clock trees
+     - ``dfr_top.v``, ``dfr_carrier.v``, final, with scan chains and clock trees
+     - ``4007c184``, ``c04b9b81``
    * - parasitics
-     - ``dfr_top_{slow,typ,fast}.spef`` and ``dfr_carrier_{slow,typ,fast}.spef``
+     - ``dfr_top_{slow,typ,fast}.spef``, ``dfr_carrier_{slow,typ,fast}.spef`` (one file a level,
+       since the kit's extraction rules hold one model)
+     - ``b151b0b3``, ``43dd7aca``
    * - constraints
-     - the func, scan_shift, scan_capture and mbist constraints of both levels
+     - the func, scan_shift, scan_capture and mbist constraints of both levels, as plain SDC
+     - in the MANIFEST
    * - scan
      - ``scan_chains.txt``, ``scan_chains_dfr_carrier.txt`` and the Scan-chain definition
+     - ``e6a30ad6``, ``c2216773``
    * - documents
      - the integration notes with their generated tables, and the Scan-chain definition
+     - copied beside the views, not listed
 
-State
------
+Sign-off
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 20 22 58
 
    * - Level
-     - Sign-off
+     - Verdict
      - Remarks
    * - ``dfr_carrier``
-     - OPEN
-     - 28 checks passed; DRC is open on TM2.c alone, TopMetal2 density, which the top owns over the
-       partition (a ``tool:`` row)
+     - SIGNOFF PASS, ``--release`` passed
+     - A whole run with ``--record`` on 41526c2 (29 checks passed, ``runs/signoff.csv``
+       unchanged), a whole run on 16d7465 (30 passed, the record compared) and ``signoff run
+       --release`` on c600337 (31 minutes on ``-j 6``, 30 passed). Density is judged at the top, on
+       the merged GDS.
    * - ``dfr_top``
-     - no whole run
-     - its whole run does not fit in 47 GB (DRC decks and LVS side by side), so every check ran in
-       parts on the same build: all passed but ``levels`` (the partition is OPEN), DRC's
-       ``metal1_pin_Offgrid`` on the kit SRAM's own pins and the notch-cut density windows (both
-       ``tool:`` rows with project checks in their place), and LVS's item for the partition's
-       inside (a ``tool:`` row)
+     - OPEN on ``tool:`` rows only, in two parts
+     - Every check but DRC on c600337 (52 minutes on ``-j 8``, peak 26.4 GB): 32 passed and none
+       failed, LVS with the partition's inside and ``levels`` included. DRC with density alone: the
+       run of a80a033 on the same merged GDS (``4989084c``), open only on the notch-cut density
+       windows and the kit SRAM's off-grid pins, whose stand-ins pass on this build.
 
-Main figures:
+Main figures, each from the runs above unless it says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +89,27 @@ Main figures:
    * - hold slack, every mode
      - >= 0
      - partition +0.121 ns, top +0.063 ns
+   * - fill's cost, grounded upper bound (``make fill-timing``)
+     - within the margins
+     - top 0.480 ns setup and 21.5 ps hold, partition 50 ps and 1.3 ps
    * - power at BIST
      - reported
      - 219.4 mW, of which 53.68 mW in each partition
    * - worst rail's IR drop at 1.25 x BIST power
      - < 2%
-     - 0.574% (VDD, top and partition added)
+     - 0.574% (VDD, top and partition added; integration notes, Supply)
    * - BIST run, start to done
      - <= 48,000 cycles
-     - 45,084
+     - 45,084 (final netlist); 45,097 read by the testbench over AHB
    * - grant to first word
      - <= 8 cycles
      - 8
    * - drain of a normal QPSK frame
      - <= 6,500 cycles
      - 6,480
+   * - density windows over the partitions (``make density-windows``)
+     - the kit's windowed limits
+     - 90 windows a layer on Activ and Metal1 to Metal5, all within (lowest 28.26%)
    * - scan chains
      - 16, within 5% of each other
      - 1,513 to 1,514 flops
@@ -103,26 +126,42 @@ Main figures:
 Known limitations
 -----------------
 
-- Neither level is signed off. The partition is open on TopMetal2 density (TM2.c), a layer that
-  it may not fill because the top owns it, and the top's LVS cannot take the partition as clean
-  while that stays open. Both are listed with ``tool:`` reasons, and a project check stands in for
-  the second. Sign-off's other way to judge the partition's inside, its SPICE netlist, flattens
-  each partition with its SRAMs into a 5 GB layout for extraction, which did not end in an hour,
-  so it is not used.
+- The top is not signed off while two ``tool:`` rows stand in its DRC. The kit's density deck
+  flags 76 windows of 800 um that the notch cuts (``AFil.g2``, ``M1Fil.h`` to ``M5Fil.h``), although
+  its own figures for each of them over the L meet the minimum; ``make check-density-markers``
+  stands in. The deck flags ``metal1_pin_Offgrid`` on 4,096 Metal1 pins that the kit's SRAM draws
+  1 nm off the 5 nm grid in its own layout, which sign-off reads inside the partition's GDS at the
+  top; ``make check-offgrid-pins`` stands in.
+- The top's whole sign-off run does not fit the machine it ran on. Its DRC alone peaks at 38 GB
+  and its other checks at 26.4 GB, against 47 GB, and the two parts take 5 hours 23 minutes
+  together, so the top ran in two parts on one build, as ``make signoff`` runs them.
+- The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
+- Surviving mutants. The top's mutants caught 28 of 30 (control 18 of 20) on c600337 and the
+  partition's 29 of 30 (control 19 of 20) on 16d7465. Six survive, and none changes what a port
+  or register shows while the clock runs through reset, as every testbench run has it:
+
+  - the reset removed from a register that reloads in the first clock of the reset or before it
+    is read: ``u_car2.in_valid`` and ``u_car1.u_buf.wbuf_valid`` at the top, the BIST invert
+    register ``u_car2.u_buf.bist_inv_q``, and the descrambler's ``y_b`` and the buffer's
+    ``bist_en_q`` in the partition;
+  - the enable of the SNR estimator's fourth-power accumulator gate held at 1
+    (``u_car3.u_snr.u_acc2_gate``): the accumulator's next value holds when its enable is low, so
+    only its clock power changes.
+
+  A reset with the clock stopped, from a random state, would catch the first group; no such run
+  exists. The one observable survivor of the first top run, ``u_car0``'s BIST compare stuck at 0,
+  is caught since the ``tap`` run plants stuck cells in every partition (16d7465).
 - ATPG patterns are not delivered. The project has no ATPG tool, so the chip owner runs ATPG on the
   final netlists with the Scan-chain definition, and no fault coverage is given.
 - Power is signed off at the BIST workload only, over the BIST's own window. The functional
   figure (76.3 mW) is an estimate of the project's own from 50 us of the testbench's workload run
   on the final netlists; the same method gives 220.1 mW at BIST against sign-off's 219.4 mW.
-- The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
-- The top's DRC flags 4,096 Metal1 pins that the kit's SRAM draws 1 nm off the 5 nm grid
-  (``metal1_pin_Offgrid``), which sign-off reads inside the partition's GDS at the top only.
-- The top has no whole sign-off run: it needs more than the 47 GB of the machine it ran on.
-- Fill lives in the GDS only. Its effect on timing was measured on the first fill plan as a
-  grounded net (at most 0.351 ns of setup and 11 ps of hold at the top), not on the second.
-- The top's mutants caught 28 of 30 in the third whole runs and the partition's 29 of 30. The
-  three survivors remove the reset of a register that is reloaded before it is read (the BIST
-  invert register, a partition's input-valid register and the descrambler's ``y_b``), which no
-  testbench run can observe.
+- Bench time is measured on a shared machine. The testbench's twelve runs took 26.1 s in the
+  top's run on c600337 and in the partition's ``--release`` run, each beside another run, against
+  the goal of clearly under 40 s on a loaded machine. Before the three new BIST runs of the ``tap``
+  run they read 21.7 to 22.7 s, and earlier runs on a busier machine read up to 33.5 s.
 - Sign-off's simulations use the testbench's own SRAM model, which was compared with the kit's
   functional model in simulation over 200,000 random cycles, not proven equivalent.
+- Fill lives in the GDS only, so sign-off's timing and IR drop do not see it. Its effect on timing
+  was measured as a grounded net (upper bound) and is within the margins; Activ fill, the top's
+  TopMetal2 fill over the partitions and flat timing with fill were not measured.

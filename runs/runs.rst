@@ -363,6 +363,17 @@ partition's timing views.
      - antenna: 0 markers in 31 rules; LVS: inside/dfr_carrier open (tool:), the last run stopped after 93 minutes in the flat extraction; partition TM2.c open (tool:)
      - 491,802
      - top_antenna_lvs_inside.rst
+   * - release 1.0: both levels from an empty build folder, density judged at the top
+     - both
+     - 41526c2, 16d7465, c600337 (release build; the same final files as a80a033)
+     - partition whole with --record and --release; top in two parts (every check but DRC on -j 8, DRC of a80a033 on the same merged GDS); make signoff; fill timing and density windows
+     - partition +0.889, top +0.938 (sign-off)
+     - 0
+     - partition +0.121, top +0.063 (sign-off)
+     - n/a
+     - partition SIGNOFF PASS; top LVS clean with the partition's inside, DRC open only on the notch-cut density windows and the kit SRAM's off-grid pins (tool:)
+     - 491,802
+     - release_1_0.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
@@ -371,4 +382,4 @@ fill 8 s, GDS merge 25 s, metal fill 16 minutes (3.5 minutes in the partition). 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
 signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst; the top's runs in
 parts on the final build in signoff_top_parts.rst, and on the top rebuilt with east scan ports
-in signoff_top_east_scan.rst.
+in signoff_top_east_scan.rst; the release build and its sign-off in release_1_0.rst.

@@ -211,8 +211,9 @@ were then run again on the new testbench. The layout and RTL did not change.
      - open on the three ``tool:`` rows of ``signoff/pending`` only
 
 Peaks are the summed resident memory of the run's process tree, sampled every 5 seconds
-(``scripts/run_peak.sh``). The runs of 41526c2 overlapped: the partition's ``--release`` ran
-beside the partition part of ``make signoff``.
+(``scripts/run_peak.sh``), except the DRC run's 38 GB, which was read in its own session on
+a80a033. Runs overlapped: on 41526c2 the partition's ``--release`` ran beside the partition part
+of ``make signoff``, and on c600337 beside the first half hour of the top's run.
 
 The top's LVS passed its ten items and took the partition's inside from the partition's passed
 run:

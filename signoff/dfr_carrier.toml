@@ -43,11 +43,6 @@ output_ns = [0.0, 7.05]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# The SRAM's read-data pins carry a capacitance limit of 0.064 fF, below any wire.
-[[timing.macro_pin]]
-name = ["u_buf.g_bank*.u_sram.u_macro/A_DOUT*"]
-reason = "the kit's Liberty gives A_DOUT a 0.064 fF limit that no wire meets; the SDC holds them to 64 fF"
-
 # Crossings
 [[crossing]]
 scheme = "reset"

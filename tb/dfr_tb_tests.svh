@@ -1263,6 +1263,11 @@
   localparam logic [WORD_W-1:0]      FAULT_CELLS   = (64'd1 << 12) | (64'd1 << 14) | (64'd1 << 45);
   localparam logic [23:0]            FAULT_STATUS  = {6'd12, FAULT_ADDRESS, 4'(4 * FAULT_CARRIER + FAULT_BANK), 3'b001};
 
+  // Core resets around an MBIST_STATUS capture. Position k lets rst_n fall in the k-th tck cycle
+  // from the one before Select-DR, a quarter period after its rising edge, clear of both tck edges.
+  localparam int  CAPTURE_RESET_POSITIONS = 4;
+  localparam real CAPTURE_RESET_DELAY_NS  = 12.5;
+
   task automatic test_tap();
     logic [3:0] bypass_codes[6] = '{4'hF, 4'h0, 4'h5, 4'h6, 4'h9, 4'hE};
     logic [63:0] out;
@@ -1391,9 +1396,68 @@
     wait_core_ready();
     reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a core reset in the next run");
 
-    // Every other partition finds stuck cells in its own bank k, in a complete run of its own
-    for (int c = 0; c < CARRIERS - 1; c++)
+    // Every other partition finds stuck cells in its own bank k, in a complete run of its own.
+    // A core reset at position k + 1 around the next MBIST_STATUS capture then clears each result.
+    for (int c = 0; c < CARRIERS - 1; c++) begin
       bist_fault_run(c, c);
+      capture_across_core_reset(c + 1, 1'b1);
+    end
+
+    // Core resets around a capture after passing runs. Every position needs a new run, because
+    // the reset of the one before cleared the result.
+    for (int position = 0; position < CAPTURE_RESET_POSITIONS; position++) begin
+      run_bist(1'b0);
+      capture_across_core_reset(position, 1'b0);
+    end
+  endtask
+
+  // A core reset near the capture of MBIST_STATUS must give the status from before the reset or 0,
+  // never a mixture of the two (Interface specification, Memory BIST status)
+  function automatic string capture_reset_state(input int position);
+    case (position)
+      0:       return "Run-Test/Idle before Select-DR";
+      1:       return "Select-DR";
+      2:       return "Capture-DR";
+      default: return "the first Shift-DR cycle";
+    endcase
+  endfunction
+
+  // Called right after a completed run, with the TAP in Run-Test/Idle
+  task automatic capture_across_core_reset(input int position, input bit faulty);
+    logic [31:0] status;
+    logic [23:0] held;
+    logic [63:0] out;
+    string where;
+    where = $sformatf("%0.1f ns into %s (position %0d) after a %s run", CAPTURE_RESET_DELAY_NS,
+                      capture_reset_state(position), position, faulty ? "failing" : "passing");
+
+    // Result of the run
+    reg_read(REG_BIST_STATUS, status);
+    held = status[23:0];
+    check_tap_status(held);
+
+    // The TAP rests in Run-Test/Idle with MBIST_STATUS loaded. Started just after a rising edge,
+    // shift_dr enters Select-DR at the next one and captures two edges later.
+    @(posedge tck);
+    fork
+      u_tap.shift_dr(24, 64'h0, out);
+      begin
+        repeat (position) @(posedge tck);
+        #(CAPTURE_RESET_DELAY_NS);
+        core_reset(CORE_RESET_NS);
+      end
+    join
+    wait_core_ready();
+    $display("MBIST_STATUS captured %06h with rst_n falling %s", out[23:0], where);
+    if (out[23:0] !== held && out[23:0] !== 24'h0)
+      fail($sformatf("MBIST_STATUS captured %06h with rst_n falling %s, expected %06h or 000000", out[23:0],
+                     where, held));
+
+    // Both read 0 once the core is out of reset, with MBIST_STATUS still in the IR
+    reg_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, $sformatf("BIST_STATUS after rst_n fell %s", where));
+    u_tap.shift_dr(24, 64'h0, out);
+    if (out[23:0] !== 24'h0)
+      fail($sformatf("MBIST_STATUS captured %06h after rst_n fell %s, expected 000000", out[23:0], where));
   endtask
 
   // A complete run with the stuck cells of FAULT_CELLS at PARTITION_FAULT_ADDRESS of one bank,
@@ -1458,7 +1522,7 @@
       "resets":       begin watchdog_ns = 2.0e6; test_resets(); end
       "reset_sweep":  begin watchdog_ns = 2.0e6; test_reset_sweep(); end
       "bist_traffic": begin watchdog_ns = 2.5e6; test_bist_traffic(); end
-      "tap":          begin watchdog_ns = 2.5e6; test_tap(); end
+      "tap":          begin watchdog_ns = 5.7e6; test_tap(); end
       "mix":          begin watchdog_ns = 2.0e6; test_mix(); end
       default:        fail($sformatf("no test named %s", name));
     endcase

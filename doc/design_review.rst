@@ -110,6 +110,17 @@ Limits, errors and mode changes
        was not adopted, because the last frame of a burst would never be released.
      - ``codes``: reserved, VL-SNR and corrupted codes and false SOFs against the model's counts and
        words.
+   * - L6
+     - A core reset next to an MBIST_STATUS capture showed a status that BIST_STATUS never held. The
+       TAP took the result fields straight from the controller, whose reset cleared them two
+       ``tck`` edges before the synchronized ``done`` fell, so a passing run read done 1 and pass 0.
+       ``started`` and ``done`` also fall together at a reset, so a capture could show a run going.
+     - medium
+     - A core reset leaves the result fields alone, since ``done`` already hides them. The TAP
+       shows ``done`` for one more ``tck`` after it falls while ``started`` is still 1.
+     - ``tap``: a core reset in each ``tck`` cycle around a capture after passing and failing runs.
+       The one-``tck`` skew between the two synchronizers does not occur in simulation, so that part
+       of the fix rests on the reasoning under Memory BIST status in the interface specification.
 
 Budgets
 -------

@@ -377,10 +377,16 @@ Bits     Name         Meaning
 
 BIST_STATUS [23:0] has this layout, [31:24] read 0. MBIST_STATUS captures the
 same 24 bits through synchronizers, so it lags the core by up to four ``tck``
-cycles. ``done`` and ``running`` cross as two flags, ``started`` (set by the
-first run after reset) and ``done``, of which only one changes at a time
-(``running`` = ``started`` and not ``done``), so a capture never shows both. The result fields are taken only while the synchronized ``done`` is 1
-and read 0 otherwise.
+cycles, and by up to five when a run starts after a finished one. ``done`` and
+``running`` cross as two flags, ``started`` (set by the first run after reset)
+and ``done`` (``running`` = ``started`` and not ``done``). A run changes only
+one of them at a time. A core reset clears both at once, and their
+synchronizers may pass the two falls one ``tck`` apart, so the TAP keeps
+showing ``done`` for one ``tck`` after it falls while ``started`` is still 1.
+The result fields are loaded at the end of a run, and a core reset does not
+clear them, so they are stable while the TAP shows ``done`` and read 0
+otherwise. A capture around a core reset therefore reads either the status
+before the reset or 0.
 
 Resets
 ------

@@ -435,6 +435,9 @@ module dfr_mbist
   end
 
   // Published result of the last completed run
+  // These registers have no reset. A core reset clears done, which hides them in BIST_STATUS and
+  // MBIST_STATUS alike, and leaving them alone keeps them stable for the TAP, which reads them
+  // across the crossing while its synchronized done is still 1.
   logic publish_clk;
 
   dfr_clock_gate u_publish_gate (
@@ -444,18 +447,11 @@ module dfr_mbist
     .gclk    (publish_clk)
   );
 
-  always_ff @(posedge publish_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_pass  <= 1'b0;
-      result_macro <= '0;
-      result_addr  <= '0;
-      result_bit   <= '0;
-    end else begin
-      result_pass  <= ~failed;
-      result_macro <= failed ? record_macro : 4'd0;
-      result_addr  <= failed ? record_addr : '0;
-      result_bit   <= failed ? record_bit : 6'd0;
-    end
+  always_ff @(posedge publish_clk) begin
+    result_pass  <= ~failed;
+    result_macro <= failed ? record_macro : 4'd0;
+    result_addr  <= failed ? record_addr : '0;
+    result_bit   <= failed ? record_bit : 6'd0;
   end
 
   // Result fields read 0 until the run is done

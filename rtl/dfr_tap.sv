@@ -3,7 +3,7 @@
 // A 4-bit instruction register selects IDCODE, BYPASS, SCAN_CFG (whose update bit is scan_mode),
 // MBIST_RUN and MBIST_STATUS. Every Update-IR that loads MBIST_RUN makes one start request, sent
 // to the core as a four-phase handshake. The BIST status is captured through synchronizers, and
-// its result fields only while the synchronized done flag is set.
+// its result fields, which a core reset leaves alone, only while the shown done flag is set.
 module dfr_tap
   import dfr_pkg::*;
 #(
@@ -129,11 +129,28 @@ module dfr_tap
     .q     ({started_t, done_t})
   );
 
+  // A core reset clears started and done together, and their synchronizers can pass the two
+  // falls one tck apart. done therefore stays shown for one tck after it falls while started is
+  // still 1, so that a reset after a finished run never shows a run going. A new run shows the
+  // finished one for that tck instead.
+  logic done_q;
+  logic done_shown;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= done_t;
+    end
+  end
+
+  assign done_shown = done_t | (done_q & started_t);
+
   logic [23:0] status;
   logic [20:0] result_fields;
 
-  assign result_fields = done_t ? {result_bit, result_addr, result_macro} : 21'd0;
-  assign status        = {result_fields, started_t & ~done_t, done_t & result_pass, done_t};
+  assign result_fields = done_shown ? {result_bit, result_addr, result_macro} : 21'd0;
+  assign status        = {result_fields, started_t & ~done_shown, done_shown & result_pass, done_shown};
 
   // Data registers share one shift register, shortened to the selected length
   logic [31:0] dr;

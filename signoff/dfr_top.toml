@@ -172,7 +172,7 @@ reason = "read data is held from the acknowledge until the next request, and the
 scheme = "qualified"
 from = ["u_mbist.result_pass", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
 to = ["u_tap.dr"]
-reason = "the BIST result is written once, before done rises, and held until the next run; the TAP captures it into its data register only after the synchronized done"
+reason = "the BIST result is loaded at the clk edge at which done rises and holds until the next run ends, since a core reset does not clear it; the TAP captures it into its data register only while it shows done (the synchronized done, or for one more tck the done before it while started is still set), which begins two tck after the load and ends within five tck of the next run's start, a whole run before the result can change"
 
 # AHB-Lite slaves serve SEQ and NONSEQ transfers alike, so HTRANS[0] has no use here.
 [[allow]]

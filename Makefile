@@ -192,10 +192,11 @@ $(eval $(call layout_rules,dfr_top,global_route,$(call checkpoint,dfr_top,clock_
 $(eval $(call layout_rules,dfr_top,partition_diodes,$(call checkpoint,dfr_top,global_route)))
 $(eval $(call layout_rules,dfr_top,antenna,$(call checkpoint,dfr_top,partition_diodes)))
 $(eval $(call layout_rules,dfr_top,detail_route,$(call checkpoint,dfr_top,antenna)))
-$(eval $(call layout_rules,dfr_top,fill,$(call checkpoint,dfr_top,detail_route)))
+$(eval $(call layout_rules,dfr_top,antenna_eco,$(call checkpoint,dfr_top,detail_route)))
+$(eval $(call layout_rules,dfr_top,fill,$(call checkpoint,dfr_top,antenna_eco)))
 
 # The fast corner reads the partitions' fast views, as the partition reads the SRAM's.
-TOP_ROUTE_STAGES := global_route partition_diodes antenna detail_route fill
+TOP_ROUTE_STAGES := global_route partition_diodes antenna detail_route antenna_eco fill
 $(call checkpoint,dfr_top,clock_tree) $(BUILD)/dfr_top/stamps/clock_tree.sum: private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(dfr_top_MACRO_LIBS_FAST)"
 $(foreach stage,$(TOP_ROUTE_STAGES),$(call checkpoint,dfr_top,$(stage)) $(BUILD)/dfr_top/stamps/$(stage).sum): \
   private EXTRA_ENV = FAST_LIB_FILES="$(LIB_fast) $(dfr_top_MACRO_LIBS_FAST)" CLOCK_TREE_BUILT=1 EXTRACTION_RULES=$(EXTRACTION_RULES)

@@ -77,6 +77,10 @@ set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# Partition pins whose nets broke the antenna rule in sign-off's check of the routed top, with
+# the diode beside the pin joined only on Metal5 (ratios 229 and 268 on Metal3, limit 200)
+set antenna_eco_pins {u_car3/bist_addr[3] u_car2/bist_addr[9]}
+
 # Fill
 # Plain fill cells only: the decap cells break M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

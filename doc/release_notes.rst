@@ -165,3 +165,18 @@ Known limitations
 - Fill lives in the GDS only, so sign-off's timing and IR drop do not see it. Its effect on timing
   was measured as a grounded net (upper bound) and is within the margins; Activ fill, the top's
   TopMetal2 fill over the partitions and flat timing with fill were not measured.
+
+Errata
+------
+
+Two faults of release 1.0 were found after it and are repaired on the main branch, whose top has
+not yet been released (see the README):
+
+- MBIST_STATUS can read a status that BIST_STATUS never held when ``rst_n`` falls within the two
+  ``tck`` cycles before a capture (Select-DR and Capture-DR). After a passing run it then reads
+  0x000001 (done, not passed), and after a failing run the macro, address and bit read 0. Read
+  MBIST_STATUS again, or read BIST_STATUS over AHB, before retiring a bank. BIST_STATUS itself is
+  right.
+- The partition's constraints and sign-off configuration waived the kit's 64 fF limit on the
+  SRAMs' ``A_DOUT`` pins, for a misread unit. The limit is met (6.91 fF at the worst pin), so no
+  figure of the release changes.

@@ -42,8 +42,9 @@ the kit's extraction rules hold one model.
    * - ``dfr_top/synth/dfr_top.v``
      - ``fbc0224aa3f904e6b770b5186b11ddb31ea4904b2294a87bfc81f1d720611d7e``
 
-The pictures in ``runs/images`` (``top_routed.png``, ``carrier_routed.png``) show these layouts:
-they were drawn from the same DEF files on a80a033 and 9be9f56.
+The pictures in ``runs/images`` (``top_routed.png``, ``carrier_routed.png``) showed these layouts
+when this record was written, drawn from the same DEF files on a80a033 and 9be9f56.
+``top_routed.png`` now shows the top rebuilt after the release (``runs/mbist_status_eco.rst``).
 
 Density at the top
 ------------------

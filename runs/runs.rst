@@ -374,6 +374,17 @@ partition's timing views.
      - partition SIGNOFF PASS; top LVS clean with the partition's inside, DRC open only on the notch-cut density windows and the kit SRAM's off-grid pins (tool:)
      - 491,802
      - release_1_0.rst
+   * - MBIST_STATUS across a core reset and the A_DOUT limit, top rebuilt, antenna ECO
+     - both
+     - 044a204 (partition), ac95d40 (top after the ECO)
+     - partition whole; top's checks but DRC and LVS before and after the ECO; top DRC on the GDS before the ECO; top LVS before the ECO
+     - partition +0.889, top +0.919 (sign-off)
+     - 0
+     - partition +0.121, top +0.060 (sign-off)
+     - n/a
+     - antenna: 2 nets over the limit before the ECO, none after; partition SIGNOFF PASS; top before the ECO: DRC open only on the three tool: rows, LVS 10 of 11 (inside: partition not yet passed); top after the ECO: every check but DRC and LVS passed
+     - 486,990
+     - mbist_status_eco.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
@@ -382,4 +393,5 @@ fill 8 s, GDS merge 25 s, metal fill 16 minutes (3.5 minutes in the partition). 
 The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
 signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst; the top's runs in
 parts on the final build in signoff_top_parts.rst, and on the top rebuilt with east scan ports
-in signoff_top_east_scan.rst; the release build and its sign-off in release_1_0.rst.
+in signoff_top_east_scan.rst; the release build and its sign-off in release_1_0.rst; the top rebuilt after it, with its antenna
+ECO, in mbist_status_eco.rst.

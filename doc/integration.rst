@@ -180,8 +180,9 @@ behaves as if reset alone, and they may be released in any order.
      - 4 ``tck`` cycles (200 ns)
      - at any time. The top's ``clk`` flops leave reset at the second rising ``clk`` edge after
        ``rst_n`` rises and the partitions' at the fourth, so the first carrier symbol taken is the
-       one sampled at that fourth edge. Register accesses answer ERROR until the core is up, 5 to 6
-       ``clk`` cycles plus 2 to 3 ``hclk`` cycles after the release.
+       one sampled at that fourth edge. Register accesses answer ERROR until the core is up:
+       ``core_ready`` is 1 at the fabric end from the 2nd or 3rd rising ``hclk`` edge after the 5th
+       or 6th rising ``clk`` edge after the release.
    * - ``hresetn``
      - 4 ``hclk`` cycles (80 ns)
      - in step with ``hclk``, as AHB-Lite requires, because the slave leaves reset at once. It
@@ -320,9 +321,10 @@ Registers
 ---------
 
 The AHB-Lite slave answers word accesses at 0x000 to 0x0FF (top) and 0x100 + 0x100 k (carrier k).
-Every access crosses into ``clk`` and takes 5 to 9 wait states, 2 to 4 more directly after another
-access. A register access while the core is in reset, a size other than 32 bits or an unaligned
-address gets the two-cycle ERROR response. The interface specification (Registers) gives the map.
+Every access crosses into ``clk`` and takes 5 to 9 wait states, 2 to 4 more when accepted in the
+last cycle of an OKAY response and at most 4 - n more after n idle cycles. A register access while
+the core is in reset, a size other than 32 bits or an unaligned address gets the two-cycle ERROR
+response. The interface specification (Registers) gives the map.
 
 Test
 ----
@@ -388,9 +390,11 @@ Memory BIST
 The BIST runs March C- with a solid and a checkerboard background, then an address-in-data pass, on
 all sixteen macros in parallel. Only the TAP can start it. Every Update-IR that loads MBIST_RUN
 requests one run, which starts once the carriers are closed and the queues are empty. The run
-destroys the frame buffers' contents, so frames being written are dropped and frames waiting in
-the buffers are discarded, each counted in its carrier's DROP_BIST. A run takes 45,084 ``clk`` cycles with an idle core (530 us at 85 MHz), from the
-start of the quiesce to ``done``. A port held not ready delays the start.
+destroys the frame buffers' contents. Frames being written, or written and not yet accepted by the
+top, are dropped, each counted in its carrier's DROP_BIST. Accepted frames waiting in the buffers
+are discarded and counted in no drop counter, since FRAMES_OK counted them when they were accepted.
+A run takes 45,084 ``clk`` cycles with an idle core (530 us at 85 MHz), from the start of the
+quiesce to ``done``. A port held not ready delays the start.
 
 Run over the TAP:
 

@@ -177,11 +177,13 @@ Where requests meet
    * - A register access arrives while the core is in reset
      - The slave answers ERROR, and nothing is read or written.
    * - MBIST_RUN arrives during traffic
-     - Carriers are closed (frames being written are dropped and counted in DROP_BIST), dispatch
-       stops, the descriptor queue is emptied (frames waiting in the buffers are discarded), and the
-       test starts once every read engine is idle and every port FIFO is empty. A frame already being
-       handed out at a port finishes first, so a port held not ready delays the start. After the test
-       the buffers are reinitialised and the carriers reopen.
+     - Carriers are closed (frames being written, or written and not yet accepted by the top, are
+       dropped and counted in DROP_BIST), dispatch stops, the descriptor queue is emptied (accepted
+       frames waiting in the buffers are discarded and counted in no drop counter, since FRAMES_OK
+       counted them when they were accepted), and the test starts once every read engine is idle and
+       every port FIFO is empty. A frame already being handed out at a port finishes first, so a
+       port held not ready delays the start. After the test the buffers are reinitialised and the
+       carriers reopen.
    * - MBIST_RUN arrives during a test
      - It has no effect. A started test ends only when it is done or at a core reset.
 
@@ -218,20 +220,26 @@ last cycle of an OKAY or ERROR response.
 
 Wait states, counted as data-phase cycles with ``ahb_hreadyout`` = 0:
 
-========================================  ==============
-Access                                    Wait states
-========================================  ==============
-top register or unmapped, bridge idle     5 to 7
-carrier register, bridge idle             7 to 9
-directly after another OKAY access        2 to 4 more
-========================================  ==============
+===============================================  =================================
+Access                                           Wait states
+===============================================  =================================
+top register or unmapped, bridge idle            5 to 7
+carrier register, bridge idle                    7 to 9
+accepted in the last cycle of an OKAY response   2 to 4 more
+accepted after n idle cycles following it        at most 4 - n more (none from n = 4)
+===============================================  =================================
 
-The extra cycles of the last row are the return to zero of the previous
-handshake. The testbench must accept any count in these ranges.
+The extra cycles of the last two rows are the return to zero of the previous
+handshake, which goes on through idle cycles. The testbench must accept any
+count in these ranges.
 
 If the core enters reset while an access waits, the access ends with the
 ERROR response (one cycle ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
-one with both 1), after the wait states already spent.
+one with both 1), after the wait states already spent. If the core had
+already answered the access when ``rst_n`` fell, the acknowledge can reach
+the slave before ``core_ready`` = 0 does, and the access ends with OKAY: a
+write took effect before the reset cleared it, and a read returns the value
+from before the reset.
 
 Top registers
 ^^^^^^^^^^^^^
@@ -328,10 +336,11 @@ TAP
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
 register. TMS and TDI are sampled, and the shift registers shift, on the
 rising edge of ``tck``. ``tap_tdo`` changes on the falling edge. It carries
-bit 0 of the selected shift register while the TAP is in Shift-IR or
-Shift-DR, and 0 in every other state. Registers are shifted LSB first. The IR
-and the SCAN_CFG update register load on the rising edge of ``tck`` that
-leaves Update-IR or Update-DR. The IR shift register captures 0b0001.
+bit 0 of the selected shift register while the TAP is in Shift-IR or Shift-DR,
+and 0 in every other state. ``trst_n`` low clears ``tap_tdo`` at once.
+Registers are shifted LSB first. The IR and the SCAN_CFG update register load
+on the rising edge of ``tck`` that leaves Update-IR or Update-DR. The IR shift
+register captures 0b0001.
 
 In Test-Logic-Reset (through ``trst_n`` or five TMS = 1 edges) the IR holds
 IDCODE and ``scan_mode`` is 0. Neither state affects a BIST run.
@@ -400,11 +409,14 @@ Reset alone   Minimum length  What happens
                               (its results are lost, ``done`` = 0). The
                               fabric end sees ``core_ready`` = 0 within 3
                               ``hclk`` cycles: accesses that wait end with
-                              ERROR, new ones get ERROR. A request that
+                              ERROR unless the core had already answered
+                              them (see AHB-Lite transfers), new ones get
+                              ERROR. A request that
                               crossed before the reset is not served after
                               it. The TAP end discards a pending BIST request
-                              and drops its own. ``core_ready`` returns 5 to
-                              6 ``clk`` cycles plus 2 to 3 ``hclk`` cycles
+                              and drops its own. ``core_ready`` is 1 at the
+                              fabric end from the 2nd or 3rd rising ``hclk``
+                              edge after the 5th or 6th rising ``clk`` edge
                               after ``rst_n`` rises.
 ``hresetn``   4 ``hclk``      The slave and the fabric end return to reset
               cycles          (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0). The

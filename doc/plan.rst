@@ -35,8 +35,9 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Every crossing is a two-flop synchronizer on a
 request, acknowledge or flag, with the data held stable while it crosses. Resets are active low and
-asserted asynchronously: ``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP). Each is
-released through a reset synchronizer in its own domain. The behaviour of each reset alone, and the
+asserted asynchronously: ``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP). ``rst_n``
+and ``trst_n`` are each released through a reset synchronizer in their own domain. ``hresetn``
+resets the ``hclk`` flops directly and must be released in step with ``hclk``. The behaviour of each reset alone, and the
 minimum length of each, are given in the interface specification.
 
 Timing targets: setup at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with

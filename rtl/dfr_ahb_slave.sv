@@ -1,8 +1,8 @@
 // AHB-Lite slave for the deframer registers
 //
 // Every word access is handed to the register bridge and held in wait states until the core
-// answers. Other sizes, and accesses while the core is in reset, get the two-cycle ERROR
-// response. If the core goes into reset while an access waits, the access ends with ERROR too.
+// answers. Other sizes, and accesses while the core is in reset, get the two-cycle ERROR response.
+// An access waiting as the core resets ends with ERROR, or OKAY if the core had answered it first.
 module dfr_ahb_slave
   import dfr_pkg::*;
 (

@@ -389,9 +389,9 @@ doc-pins:
 	@mkdir -p $(DOCS_OUT)
 	@$(call pins_by_edge,$(TOP_FINAL)/dfr_top.def,$(DOCS_OUT))
 
-# The top's run whose IR analysis and report the supply table reads: the part of make signoff with
-# every check but drc by default, or the folder of another run, such as SUPPLY_RUN=build/signoff/dfr_top.
-SUPPLY_RUN ?= $(TOP_REST_OUT)
+# The top's run whose IR analysis and report the supply table reads: the whole run of make signoff
+# by default, or the folder of another run.
+SUPPLY_RUN ?= $(TOP_SIGNOFF_OUT)
 
 doc-supply:
 	@mkdir -p $(DOCS_OUT)
@@ -701,11 +701,11 @@ test-check-view-timing:
 
 # The top's windowed density markers, where the kit's deck flags windows that the notch cuts
 # (signoff/pending): each marker must be such a window and meet its limit by the deck's own figures.
-DENSITY_MARKERS = $(TOP_DRC_OUT)/drc/density.lyrdb
+DENSITY_MARKERS = $(TOP_SIGNOFF_OUT)/drc/density.lyrdb
 LOWER_RATIO_CASE := $(BUILD)/dfr_top/tests/lower_ratio.lyrdb
 .PHONY: check-density-markers test-check-density-markers
-# Metal1 pins off the 5 nm grid: only the kit's SRAM may draw them (the stand-in for the top's
-# drc:rule/metal1_pin_Offgrid, see signoff/pending)
+# Metal1 pins off the 5 nm grid: only the kit's SRAM may draw them. The top's DRC takes the passed
+# partition as a black box, so it reads neither the SRAM's pins nor any other pin inside it.
 OFFGRID_CASE := $(BUILD)/tests/check_offgrid_pins/shifted_pin.gds
 .PHONY: check-offgrid-pins test-check-offgrid-pins
 check-offgrid-pins:
@@ -736,7 +736,7 @@ test-check-density-markers:
 	@echo "check_density_markers rejects the low window"
 
 # Density windows of the kit's deck over the placed partitions, from the top's merged GDS
-DENSITY_RUN = $(TOP_DRC_OUT)
+DENSITY_RUN = $(TOP_SIGNOFF_OUT)
 DENSITY_WINDOWS := $(BUILD)/density_windows
 DENSITY_WINDOW_THREADS := 4
 SMALL_TOP_CASE := $(DENSITY_WINDOWS)/tests
@@ -1149,22 +1149,16 @@ test-check-sram-model:
 	@grep "^FAIL sram model" $(SRAM_MODEL_CHECK)/spoiled.txt
 	@echo "the lockstep rejects the spoiled model"
 
-# Sign-off as it can run on this machine
-# The partition runs whole first, because the top's levels and lvs checks read its report. The
-# top's whole run needs more memory than the machine has, so it runs in two parts, each with its
-# own folder: every check but drc on SIGNOFF_THREADS, then drc alone on SIGNOFF_DRC_THREADS. With
-# TOP_DRC_REUSE=1 the drc part is taken from the run in TOP_DRC_OUT, which must have read the same
-# merged GDS. Then come the stand-ins for the top's pending rows, the project's checks and the
+# Sign-off
+# The partition runs whole first, because the top's levels, lvs and drc checks read its report, and
+# lvs and drc then take the passed partition as a black box. The top then runs whole, and is OPEN
+# while its tool: rows stand. Then come the stand-ins for those rows, the project's checks and the
 # netlist simulations. Every step runs even after another has failed.
 SIGNOFF_THREADS := 8
-SIGNOFF_DRC_THREADS := 2
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BUILD := carrier-final carrier-views carrier-spef top-final handoff doc-pins doc-scan doc-clock-gating
 SIGNOFF_SCRIPTS := check-density-markers density-windows check-offgrid-pins project-checks netlist-sims
-TOP_REST_CHECKS := lock,function,logic,layout,lvs,timing,rebuilt,levels,goals,faults,record
-TOP_REST_OUT := $(SIGNOFF_OUT)/dfr_top_rest
-TOP_DRC_OUT := $(SIGNOFF_OUT)/dfr_top_drc
-TOP_DRC_REUSE :=
+TOP_SIGNOFF_OUT := $(SIGNOFF_OUT)/dfr_top
 
 # Run $(1) of configuration $(2) with options $(3) into folder $(4), and its summary against verdict $(5)
 signoff_part = start=$$SECONDS; \
@@ -1180,14 +1174,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	$(call signoff_part,dfr_carrier,dfr_carrier,-j $(SIGNOFF_THREADS),$(SIGNOFF_OUT)/dfr_carrier,PASS); \
-	$(call signoff_part,dfr_top_rest,dfr_top,--only $(TOP_REST_CHECKS) -j $(SIGNOFF_THREADS),$(TOP_REST_OUT),PARTIAL); \
-	if [ -n "$(TOP_DRC_REUSE)" ]; then \
-	  echo "signoff: dfr_top_drc taken from $(TOP_DRC_OUT)"; \
-	  python3 scripts/signoff_summary.py $(TOP_DRC_OUT)/report.json dfr_top_drc PARTIAL $(TOP_FINAL)/dfr_top.gds \
-	    || failed="$$failed dfr_top_drc"; \
-	else \
-	  $(call signoff_part,dfr_top_drc,dfr_top,--only drc -j $(SIGNOFF_DRC_THREADS),$(TOP_DRC_OUT),PARTIAL); \
-	fi; \
+	$(call signoff_part,dfr_top,dfr_top,-j $(SIGNOFF_THREADS),$(TOP_SIGNOFF_OUT),OPEN); \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -1212,8 +1199,13 @@ test-signoff-summary:
 	@if python3 scripts/signoff_summary.py $(SUMMARY_CASE)/listed.json whole PASS > $(SUMMARY_CASE)/whole.txt 2>&1; then \
 	  echo "signoff_summary passed a run that is not SIGNOFF PASS"; exit 1; fi
 	@grep -q "^FAIL whole: the verdict is PARTIAL, not PASS" $(SUMMARY_CASE)/whole.txt || { echo "signoff_summary failed for another reason"; cat $(SUMMARY_CASE)/whole.txt; exit 1; }
-	@grep -h "^FAIL" $(SUMMARY_CASE)/unlisted.txt $(SUMMARY_CASE)/whole.txt
-	@echo "signoff_summary rejects an unlisted failure and a verdict short of PASS"
+	@python3 scripts/signoff_summary.py $(SUMMARY_CASE)/open_listed.json open_listed OPEN > $(SUMMARY_CASE)/open_listed.txt 2>&1 \
+	  || { echo "signoff_summary failed an OPEN run whose failure is listed"; cat $(SUMMARY_CASE)/open_listed.txt; exit 1; }
+	@if python3 scripts/signoff_summary.py $(SUMMARY_CASE)/open_unlisted.json open_unlisted OPEN > $(SUMMARY_CASE)/open_unlisted.txt 2>&1; then \
+	  echo "signoff_summary passed an OPEN run with a failure that has no pending row"; exit 1; fi
+	@grep -q "^FAIL open_unlisted: drc:rule/M1.b fail" $(SUMMARY_CASE)/open_unlisted.txt || { echo "signoff_summary failed for another reason"; cat $(SUMMARY_CASE)/open_unlisted.txt; exit 1; }
+	@grep -h "^FAIL" $(SUMMARY_CASE)/unlisted.txt $(SUMMARY_CASE)/whole.txt $(SUMMARY_CASE)/open_unlisted.txt
+	@echo "signoff_summary rejects an unlisted failure in a run of some checks and in a whole run, and a verdict short of PASS"
 
 # Continuous integration
 # The steps run in this order, each one even after another has failed, so that one run shows

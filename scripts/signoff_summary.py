@@ -2,8 +2,9 @@
 
 Usage: signoff_summary.py REPORT LABEL EXPECTED [GDS]
 
-EXPECTED is PASS for a whole run, or PARTIAL for a run of some checks, whose failures must each
-stand on the pending list with a 'tool:' reason. With GDS, the run must have read that file as it
+EXPECTED is PASS for a whole run that must be signed off, OPEN for a whole run that may also stop
+short of it, or PARTIAL for a run of some checks. Each failure of an OPEN or PARTIAL run must stand
+on the pending list with a 'tool:' reason. With GDS, the run must have read that file as it
 is now (a run taken over from an earlier build).
 """
 
@@ -27,7 +28,7 @@ def main(report_path, label, expected, gds_path=None):
     print(f"{label}: SIGNOFF {verdict}, {len(checks)} checks run, version {report.get('version')}")
 
     faults = []
-    if verdict != expected:
+    if verdict != expected and not (expected == "OPEN" and verdict == "PASS"):
         faults.append(f"the verdict is {verdict}, not {expected}")
 
     # Same layout as the build

@@ -1,5 +1,6 @@
-"""Two small sign-off reports: one whose failed drc item stands on the pending list with a tool:
-reason, and a copy in which a second failed item has no pending row."""
+"""Small sign-off reports: one whose failed drc item stands on the pending list with a tool:
+reason, a copy in which a second failed item has no pending row, and the same two as whole runs
+(OPEN)."""
 
 import copy
 import json
@@ -28,3 +29,7 @@ unlisted["checks"]["drc"]["items"].append({"name": "rule/M1.b", "status": "fail"
 
 json.dump(listed, open(f"{folder}/listed.json", "w"), indent=1)
 json.dump(unlisted, open(f"{folder}/unlisted.json", "w"), indent=1)
+for name, report in (("open_listed", listed), ("open_unlisted", unlisted)):
+    whole = copy.deepcopy(report)
+    whole["verdict"] = "OPEN"
+    json.dump(whole, open(f"{folder}/{name}.json", "w"), indent=1)

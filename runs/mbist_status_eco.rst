@@ -149,6 +149,12 @@ back-end deck.
      - 4 h 38 min
      - 39.6 GB (front-end deck)
      - open only on the three ``tool:`` rows
+   * - top, LVS
+     - after the ECO (``c8b70f1a``), on 98a2519
+     - 4
+     - 29 min
+     - 18.9 GB
+     - 10 of 10 items passed; the partition taken as a black box from its passed whole run
 
 The figures of the top after the ECO equal those before it: setup +0.919 ns (scan modes, and
 +0.968 ns in func and mbist), hold +0.060 ns (fast corner, every mode), 219.3 mW at BIST, IR drop
@@ -182,14 +188,10 @@ the GDS that the density deck read, are all within their limits (lowest Metal3 2
 28.98%). ``make check-offgrid-pins`` passed on the layout after the ECO (4,096 off-grid pins,
 all in the kit's SRAM), and the strict antenna deck found no marker in 31 rules on the merged
 GDS after the ECO (24 minutes, 3.6 GB). The ECO changes the GDS only around two partition pins
-in the hub, so this DRC run is the best evidence for the final GDS until that one runs.
+in the hub. The DRC and LVS of the final GDS followed (``runs/top_whole_signoff.rst``).
 
-Not done
---------
+After this record
+-----------------
 
-- LVS of the top after the ECO: both runs beside the DRC decks were killed for memory, and no
-  slot without them was left in the session. LVS before the ECO passed its ten comparison
-  items, and the ECO adds two diodes and reroutes two nets.
-- DRC of the merged GDS after the ECO (``c8b70f1a``). It takes about four and a half hours alone.
-- ``make fill-timing`` was not run on this build; its figures in the release 1.0 record stand
-  for the layout of that release.
+The final GDS's DRC and LVS, ``make fill-timing`` on this build and the top's whole run are in
+``runs/top_whole_signoff.rst``.

@@ -385,6 +385,17 @@ partition's timing views.
      - antenna: 2 nets over the limit before the ECO, none after; partition SIGNOFF PASS; top before the ECO: DRC open only on the three tool: rows, LVS 10 of 11 (inside: partition not yet passed); top after the ECO: every check but DRC and LVS passed
      - 486,990
      - mbist_status_eco.rst
+   * - top sign-off whole, the passed partition as a black box
+     - both
+     - 98a2519 (top DRC and LVS), a7ab134 (partition and top whole)
+     - top DRC and LVS on the final GDS; partition whole; top whole; fill timing
+     - partition +0.889, top +0.919 (sign-off)
+     - 0
+     - partition +0.121, top +0.060 (sign-off)
+     - n/a
+     - partition SIGNOFF PASS; top SIGNOFF OPEN, only on the notch-cut density windows (tool:); LVS clean; metal1_pin_Offgrid no longer read
+     - 486,994
+     - top_whole_signoff.rst
 
 Run times of the routed top on 4 threads: synthesis about 7 s, floorplan to detailed placement
 10 s, clock tree 96 s, global route 44 s, partition diodes 2 s, antenna 15 s, detailed route 87 s,
@@ -394,4 +405,4 @@ The whole sign-off runs of both levels are recorded in signoff_first_whole.rst,
 signoff_second_whole.rst, signoff_third_whole.rst and signoff_fourth_whole.rst; the top's runs in
 parts on the final build in signoff_top_parts.rst, and on the top rebuilt with east scan ports
 in signoff_top_east_scan.rst; the release build and its sign-off in release_1_0.rst; the top rebuilt after it, with its antenna
-ECO, in mbist_status_eco.rst.
+ECO, in mbist_status_eco.rst, and its first whole run since the fourth in top_whole_signoff.rst.

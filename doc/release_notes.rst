@@ -134,7 +134,7 @@ Known limitations
   top; ``make check-offgrid-pins`` stands in.
 - The top's whole sign-off run does not fit the machine it ran on. Its DRC alone peaks at 38 GB
   and its other checks at 26.4 GB, against 47 GB, and the two parts take 5 hours 23 minutes
-  together, so the top ran in two parts on one build, as ``make signoff`` runs them.
+  together, so the top ran in two parts on one build, as ``make signoff`` then ran them.
 - The top's DRC runs without the kit's extra rules, which ran out of memory on the whole top.
 - Surviving mutants. The top's mutants caught 28 of 30 (control 18 of 20) on c600337 and the
   partition's 29 of 30 (control 19 of 20) on 16d7465. Six survive, and none changes what a port
